@@ -84,6 +84,9 @@ endif
 
 PLACED_DEF     ?= $(BUILD)/place/$(TOP)_placed.def
 
+# The next stepping's hold and transition ECO on the routed design.
+-include eco/eco.mk
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

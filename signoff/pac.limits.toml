@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "sky130hd"
-cells = 170000                      # ceiling, twice the 85,000-cell estimate
+cells = 140000                      # ceiling, twice the 70,000 cells placed at five lanes
 
 [limits]
 ir_drop_pct = 3
@@ -91,3 +91,16 @@ max    = 1475
 figure = "latency_over_correlation_cycles"
 value  = "bench_latency_cycles - 12100 / bench_lanes"
 max    = 375
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# A die of about 1,785 x 2,668 um holds the routed standard-cell area at the
+# RTL freeze (892,056 um2 with taps) at 55% of the core less each SRAM and
+# its 10 um halo. The bounds lie about one point of utilization either side.
+
+[[goal]]
+figure = "die_area_um2"
+min    = 4720000
+max    = 4810000
