@@ -65,3 +65,16 @@ equiv_prove      = ( set -e; \
                        || echo "equiv: $(notdir $(4)): no verdict, exit $$status, see $(1)/eqcheck.out"; \
                    echo "equiv: $(notdir $(4)): $$(( $$(date +%s) - start )) s"; \
                    exit $$status )
+
+# ----------------------------------------------------------------------------
+# ECO netlist
+# ----------------------------------------------------------------------------
+
+# The ECO's make include gives EQUIV_ECO_NETLIST, EQUIV_ECO_DIR and the
+# prerequisites. The scan outputs come off a copy, as for the layout netlist.
+.PHONY: equiv-eco
+equiv-eco:
+	@test -n "$(EQUIV_ECO_NETLIST)" || { echo "equiv-eco: no ECO netlist is named" >&2; exit 1; }
+	@mkdir -p $(EQUIV_ECO_DIR)/netlists
+	@$(call equiv_ports_off,$(EQUIV_ECO_NETLIST),$(EQUIV_ECO_DIR)/netlists/$(TOP)_eco.v)
+	@$(call equiv_prove,$(EQUIV_ECO_DIR)/eco,$(TOP),$(EQUIV_REF),$(EQUIV_ECO_DIR)/netlists/$(TOP)_eco.v)
