@@ -10,7 +10,7 @@ Hearst-PAC (block ``pac``) estimates the phase aberration across a 64-element
 receive aperture from each focused line and adds a scaled correction into a
 32-sector table that the delay-and-sum front end applies on the next firing.
 It is one flat level in sky130hd, clocked at 100 MHz, with ten
-``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and about 85,000 placed cells.
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and about 70,000 placed cells.
 The behaviour at the ports and registers is given in the Hearst-PAC Interface
 Specification, and the faults found in this plan, with their fixes, in the
 Hearst-PAC Design Review.
@@ -78,11 +78,12 @@ address low.
 1.3 Size
 --------
 
-Synthesis counts the cells first. The lane count L (2 to 5) is then set to
-come nearest 85,000 cells as placed. The estimate below points to L = 5, so
-regions and scan chains are sized for five lanes. Flop counts are estimates
-from the register widths of each unit. The outline and the chain count are
-taken from the synthesized netlist instead (sections 3.5 and 4.1).
+Synthesis counts the cells first. The lane count L (2 to 5) was to be set
+to come nearest the 85,000 placed cells of the requirements. The estimate
+below points to L = 5, so regions and scan chains are sized for five lanes.
+Flop counts are estimates from the register widths of each unit. The outline
+and the chain count are taken from the synthesized netlist instead (sections
+3.5 and 4.1).
 
 ================================================  ===========  ===========  ===========
 Unit                                              Cells L = 4  Cells L = 5  Flops L = 5
@@ -97,8 +98,13 @@ Synthesized total                                 59,000       71,500       13,2
 Placed, with repair and tree (about +20%)         71,000       86,000
 ================================================  ===========  ===========  ===========
 
-The placed cell area of section 4.1, 0.84 mm2, is divided in proportion to
-these counts, which gives about 0.141 mm2 for a lane with its peak picker.
+The placed cell area of section 4.1 is divided in proportion to these
+counts, which gives about 0.15 mm2 for a lane with its peak picker.
+
+The five-lane netlist has about 59,000 cells and places at about 70,000,
+which is below the estimate. Five lanes is the largest count that the
+specification accepts, so the planned size is the measured one, about
+70,000 placed cells. No logic is added to reach the requirements' figure.
 
 2. Line processing
 ==================
@@ -388,34 +394,40 @@ included, fill and decap left out) over the core area less each macro and
 its 10 um halo. The core is a 3:2 rectangle standing upright, so the west
 edge, which carries the stream and correction pins, is the long one.
 
-The outline is sized from the cell area of the synthesized netlist. Placement
-adds mux-D flops, taps, port buffers and repair, which grew the five-lane
-netlist by a factor of 1.24, so the placed cells are taken as 1.24 times the
-netlist's cell area. The derivation below is for the five-lane netlist of
-about 0.68 mm2 of cells at 55%, with the width rounded to whole sites
-(0.46 um) and the height to whole rows (2.72 um). The floorplan script makes
-the same derivation from the netlist it reads.
+The outline is sized from the cell area of the synthesized netlist, so that
+the routed design is at 55%. Placement and routing add mux-D flops, taps,
+port buffers, repair, the clock tree and hold buffers. They grew the
+five-lane netlist of 0.677 mm2 to 0.867 mm2 of cells and 0.025 mm2 of taps
+when routed, a factor of 1.318. The taps grow with the core, so the routed
+cells are taken as 1.32 times the netlist's cell area. The derivation below
+is for that netlist, with the width rounded to whole sites (0.46 um) and the
+height to whole rows (2.72 um). The floorplan script makes the same
+derivation from the netlist it reads, and the floorplan check holds the
+routed design to 55% within one point.
 
 ======================  ==========================================  ======================
 Item                    Arithmetic                                  Result
 ======================  ==========================================  ======================
-Placed cells            1.24 x 0.68 mm2                             0.843 mm2
+Routed cells            1.32 x 0.677 mm2                            0.894 mm2
 Macro with halo         (683.1 + 20) x (416.54 + 20) um             0.3069 mm2
-Ten macros with halos   10 x 0.3069 mm2                             3.069 mm2
-Cell region at 55%      0.843 / 0.55 mm2                            1.533 mm2
-Core area               1.533 + 3.069 mm2                           4.602 mm2
-Core width              sqrt(4.602 / 1.5) mm, 3,808 sites           1,751.68 um
-Core height             1.5 x width, 966 rows                       2,627.52 um
-Utilization             0.843 / (4.6026 - 3.0693)                   55.0%
-Die                     core + 2 x 10.12 um by core + 2 x 10.88 um  1,771.92 x 2,649.28 um
-Die area                                                            4.694 mm2
-West strip              1,751.68 - 2 x 683.1 - 40.02 um             345.5 um
-Channel                 (2,627.52 - 20 - 5 x 416.54 - 2 x 20) / 3   161.6 um
+East halo beyond core   5 x 10 x (416.54 + 20) um                   0.0218 mm2
+Macros with halos       10 x 0.3069 - 0.0218 mm2                    3.047 mm2
+Cell region at 55%      0.894 / 0.55 mm2                            1.625 mm2
+Core area               1.625 + 3.047 mm2                           4.672 mm2
+Core width              sqrt(4.672 / 1.5) mm, 3,837 sites           1,765.02 um
+Core height             1.5 x width, 973 rows                       2,646.56 um
+Utilization             0.894 / (4.6712 - 3.0475)                   55.0%
+Die                     core + 2 x 10.12 um by core + 2 x 10.88 um  1,785.26 x 2,668.32 um
+Die area                                                            4.764 mm2
+West strip              1,765.02 - 2 x 683.1 - 40.02 um             358.8 um
+Channel                 (2,646.56 - 20 - 5 x 416.54 - 2 x 20) / 3   168.0 um
 ======================  ==========================================  ======================
 
-The die margins are 22 sites at the east and west and four rows at the north
-and south, which keeps the die within 0.4% of 3:2. The channels come out
-near 160 um, against the 180 um that the estimate of section 1.3 would give,
+The east column of macros is flush with the core's east edge, so its halo
+beyond that edge is not core area. The die margins are 22 sites at the east
+and west and four rows at the north and south, which keeps the die within
+0.4% of 3:2. The channels come out
+near 170 um, against the 180 um that the estimate of section 1.3 would give,
 because the placed design is smaller than that estimate.
 
 4.2 Regions
@@ -576,15 +588,15 @@ Path                                Current     Resistance  Drop (mV)
 met1 rail, 54.3 um between straps   15 uA       14.1 ohm    0.03
 met4 strap, 54.4 um between straps  150 uA      1.6 ohm     0.03
 Via stacks from met1 to met5        0.2 mA                  0.05
-met5 strap across 1,752 um          1.7 mA      15.6 ohm    3.3
+met5 strap across 1,765 um          1.7 mA      15.8 ohm    3.3
 Total                                                       3.4
 ==================================  ==========  ==========  =========
 
-The met5 term applies where a strap is fed only at the block's west and east
-edges, as the chip feeds it. Fed along its length, as in the analysis from
-the block pins, the drop is about 0.1 mV. Both are far below 54 mV, and the
-rest of the limit is left to the chip, whose drop down to the block's met5
-adds to the block's own.
+The met5 term applies because each strap is fed only at the block's west and
+east edges, as the chip feeds it. The sign-off analysis is fed at exactly
+those points, the two ends of every met5 strap of each net, so its figure is
+the drop the chip sees at its joints. The rest of the limit is left to the
+chip, whose drop down to the block's met5 adds to the block's own.
 
 5. Timing budgets
 =================
@@ -633,9 +645,10 @@ The next stepping raises hold uncertainty to 60 ps and lowers the maximum
 transition to 1.0 ns on every net, clock nets included. It is an ECO
 (level ``pac_eco``) on the routed base database, with RTL, macros, pins,
 power grid and clock-tree topology frozen. It may change at most 4% of the
-standard-cell instances, about 3,400 of 86,000. Setup slack must stay
-non-negative and hold buffers must stay under 2% of the cell area, about
-0.019 mm2 or 1,900 delay cells of 10 um2.
+standard-cell instances of the routed base, about 2,800 of 70,000 (fill,
+decap and tap cells are not counted). Setup slack must stay non-negative and
+hold buffers must stay under 2% of the cell area, about 0.017 mm2 or 1,700
+delay cells of 10 um2.
 
 The base layout is built for it. The tree meets 0.6 ns of slew at the slow
 corner, so clock buffers need at most a resize in place. Data nets are

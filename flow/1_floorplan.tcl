@@ -41,7 +41,7 @@ set macro_width  [microns [$sram_master getWidth]]
 set macro_height [microns [$sram_master getHeight]]
 
 # The core is 3:2 upright, and its area less each macro with its halo holds
-# the placed cells at the target utilization.
+# the routed cells at the target utilization.
 set site {}
 foreach lib [[ord::get_db] getLibs] {
     if {$site eq "NULL" || $site eq ""} {
@@ -52,8 +52,12 @@ set site_width  [microns [$site getWidth]]
 set row_height  [microns [$site getHeight]]
 
 set halo_area   [expr {($macro_width + 2 * $macro_halo) * ($macro_height + 2 * $macro_halo)}]
-set free_area   [expr {$cell_area * $placed_growth / $target_utilization}]
-set core_width  [expr {sqrt(($free_area + 10 * $halo_area) / $aspect_ratio)}]
+set free_area   [expr {$cell_area * $routed_growth / $target_utilization}]
+
+# The east column is flush with the core edge, so the halo of its five
+# macros beyond that edge takes no core area.
+set halo_outside [expr {5 * $macro_halo * ($macro_height + 2 * $macro_halo)}]
+set core_width  [expr {sqrt(($free_area + 10 * $halo_area - $halo_outside) / $aspect_ratio)}]
 set core_width  [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($aspect_ratio * $core_width / $row_height) * $row_height}]
 
@@ -113,6 +117,20 @@ proc snap_top {y} {
     return [expr {$steps * $::gcell_pitch + $::gcell_offset}]
 }
 
+# The met4 straps of a channel end on the met5 strap nearest the macro, so a
+# pin edge just below a met5 strap has strap ends beside its pins. At 0.4 um
+# the router shorted pin wires to VDD there, so each pin edge keeps 3 um
+# clear of every met5 strap and steps one routing cell into its channel.
+proc strap_clearance {y} {
+    set step [expr {$::strap5_pitch / 2.0}]
+    set first [expr {$::core_y0 + $::strap5_offset}]
+    set offset [expr {fmod($y - $first, $step)}]
+    if {$offset < 0} {
+        set offset [expr {$offset + $step}]
+    }
+    return [expr {min($offset, $step - $offset) - $::strap5_width / 2.0}]
+}
+
 set top [expr {$core_y1 - $top_margin}]
 set row_tops {}
 set index 0
@@ -120,6 +138,15 @@ foreach row $macro_rows {
     set snapped [snap_top $top]
     if {$index == 0 && $snapped > $top} {
         set snapped [expr {$snapped - $gcell_pitch}]
+    }
+    set pins_north [expr {[lindex $row 0] eq "MX"}]
+    set pin_edge [expr {$pins_north ? $snapped : $snapped - $macro_height}]
+    if {[strap_clearance $pin_edge] < 3.0} {
+        set snapped [expr {$snapped + ($pins_north ? $gcell_pitch : -$gcell_pitch)}]
+        set pin_edge [expr {$pins_north ? $snapped : $snapped - $macro_height}]
+        if {[strap_clearance $pin_edge] < 3.0} {
+            error "floorplan: the pin edge at $pin_edge um lies under a met5 strap"
+        }
     }
     lappend row_tops $snapped
     set below [lindex $below_row $index]

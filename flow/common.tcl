@@ -51,10 +51,11 @@ set tap_cell           sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell           sky130_fd_sc_hd__conb_1
 set tap_distance       14
 
-# Growth of the cell area from the netlist to the placed design (mux-D flops,
-# taps, port buffers and repair). The five-lane netlist grew from 0.677 to
-# 0.841 mm2, and 1.24 placed it at 54.4%.
-set placed_growth      1.24
+# Growth of the cell area from the netlist to the routed design (mux-D flops,
+# taps, port buffers, repair, clock tree and hold buffers). The five-lane
+# netlist of 0.677 mm2 routed at 0.867 mm2 of cells and 0.025 mm2 of taps, a
+# growth of 1.318. The taps grow with the core, so 1.32 routes it at 55%.
+set routed_growth      1.32
 
 # Layers
 set signal_layers      met1-met4

@@ -74,14 +74,23 @@ CHECK_LEFS     := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
                   --settings $(FLOW_COMMON)
 
-.PHONY: check-floorplan test-check-floorplan
-check-floorplan: $(PLACED_DEF)
-	$(CHECK_FLOORPLAN) --def $(PLACED_DEF)
+# Utilization is judged on the routed design, which holds the clock tree and
+# the hold buffers.
+ROUTED_DEF     := $(BUILD)/final/$(TOP)_final.def
 
-# Each damaged copy of the placed design must fail the check.
-test-check-floorplan: $(PLACED_DEF)
+.PHONY: check-floorplan test-check-floorplan
+check-floorplan: $(ROUTED_DEF)
+	$(CHECK_FLOORPLAN) --def $(ROUTED_DEF)
+
+# Each damaged copy must fail the check. The placement and scan cases damage
+# the placed design, and the utilization case the routed one.
+FLOORPLAN_CASES := rotated_macro,cell_in_halo,cell_in_column_gap,pin_on_wrong_edge,crowded_channel,broken_chain,register_flop_on_clk,signal_on_met5
+
+test-check-floorplan: $(PLACED_DEF) $(ROUTED_DEF)
 	python3 tests/check_floorplan/run.py --def $(PLACED_DEF) --out $(BUILD)/check_floorplan \
-	    -- $(CHECK_FLOORPLAN)
+	    --cases $(FLOORPLAN_CASES) -- $(CHECK_FLOORPLAN)
+	python3 tests/check_floorplan/run.py --def $(ROUTED_DEF) --out $(BUILD)/check_floorplan \
+	    --cases short_core -- $(CHECK_FLOORPLAN)
 
 # ----------------------------------------------------------------------------
 # Later stages

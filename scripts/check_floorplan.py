@@ -546,7 +546,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", required=True, help="flow settings holding the routing layers")
     parser.add_argument("--utilization", type=float, default=55.0)
-    parser.add_argument("--utilization-tolerance", type=float, default=5.0)
+    parser.add_argument("--utilization-tolerance", type=float, default=1.0)
     parser.add_argument("--density-limit", type=float, default=65.0)
     parser.add_argument("--chains", type=int, default=0,
                         help="chain count; by default one for each 1,200 flops of a clock")

@@ -80,6 +80,21 @@ def crowded_channel(text):
     return cell.sub(move, text)
 
 
+# Nineteen rows fewer under the south channel take a core sized for 55% to
+# about 57.7%, the utilization of the layout that the loose check passed.
+def short_core(text):
+    rows = re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", text, re.M)
+    if len(rows) < 100:
+        return None
+    bottom = min(int(y) for y in rows)
+    cut = bottom + 19 * 2720
+
+    def drop(match):
+        return "" if int(match.group(1)) < cut else match.group(0)
+
+    return re.sub(r"^ROW \S+ \S+ -?\d+ (-?\d+) .*\n", drop, text, flags=re.M)
+
+
 def register_flop_on_clk(text):
     register_net = re.search(r"^(\s*- reg_clk \( PIN reg_clk \).*?;)$", text, re.M | re.S)
     core_net = re.search(r"^(\s*- clk \( PIN clk \))", text, re.M)
@@ -106,6 +121,7 @@ CASES = [
     ("cell_in_column_gap", cell_in_column_gap, "column gap"),
     ("pin_on_wrong_edge", pin_on_wrong_edge, "pin edges"),
     ("crowded_channel", crowded_channel, "density"),
+    ("short_core", short_core, "utilization"),
     ("broken_chain", broken_chain, "chain structure"),
     ("register_flop_on_clk", register_flop_on_clk, "chain structure"),
 ]
@@ -145,6 +161,7 @@ def main():
     parser = argparse.ArgumentParser(description="Damage a placed DEF and expect the floorplan check to fail.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--cases", help="comma-separated case names; all by default")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     arguments = parser.parse_args()
     command = [word for word in arguments.command if word != "--"]
@@ -162,8 +179,17 @@ def main():
         print(output)
         return 1
 
+    names = [case[0] for case in CASES] + ["signal_on_met5"]
+    chosen = arguments.cases.split(",") if arguments.cases else names
+    unknown = [name for name in chosen if name not in names]
+    if unknown:
+        print(f"FAIL  unknown cases: {', '.join(unknown)}")
+        return 1
+
     passed = True
     for name, damage, check in CASES:
+        if name not in chosen:
+            continue
         damaged = damage(text)
         if damaged is None or damaged == text:
             print(f"FAIL  {name}: the placement has nothing to damage")
@@ -173,6 +199,9 @@ def main():
         with open(path, "w") as handle:
             handle.write(damaged)
         passed &= expect_failure(name, command, path, check, baseline)
+
+    if "signal_on_met5" not in chosen:
+        return 0 if passed else 1
 
     settings = command[command.index("--settings") + 1]
     with open(settings) as handle:
