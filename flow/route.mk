@@ -141,7 +141,38 @@ scan-shift-sim: $(FINAL_NETLIST)
 check-idle-power: $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_SPEF) $(SRAM_LEF)
 	$(IDLE_POWER_CHECK) --out $(BUILD)/check_idle_power
 
-layout-checks: check-clock-tree check-hold-area scan-shift-sim check-idle-power
+layout-checks: check-clock-tree check-hold-area scan-shift-sim check-idle-power check-power-sources
+
+# Supply feed points
+# Sign-off feeds the drop analysis at the west and east end of every met5
+# strap, where the chip joins it. The points are committed and must match the
+# routed layout.
+POWER_SOURCES  := signoff/pac.sources.toml
+SOURCES_WRITER  = python3 scripts/power_sources.py --source "the routed DEF of make layout"
+
+.PHONY: power-sources check-power-sources test-check-power-sources
+power-sources: $(FINAL_DEF)
+	$(SOURCES_WRITER) --def $(FINAL_DEF) --out $(POWER_SOURCES)
+
+check-power-sources: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/power_sources
+	$(SOURCES_WRITER) --def $(FINAL_DEF) --out $(BUILD)/power_sources/layout.toml
+	@diff -q $(POWER_SOURCES) $(BUILD)/power_sources/layout.toml > /dev/null \
+	    || { echo "check-power-sources: $(POWER_SOURCES) does not match the routed layout (make power-sources)" >&2; exit 1; }
+	@echo "check-power-sources: $(POWER_SOURCES) matches the routed layout"
+
+# A strap moved by one pitch must fail the comparison.
+test-check-power-sources: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/power_sources
+	python3 tests/power_sources/move_strap.py $(FINAL_DEF) $(BUILD)/power_sources/moved_strap.def
+	@! cmp -s $(FINAL_DEF) $(BUILD)/power_sources/moved_strap.def \
+	    || { echo "test-check-power-sources: the damaged copy is unchanged" >&2; exit 1; }
+	@! $(MAKE) --no-print-directory check-power-sources FINAL_DEF=$(BUILD)/power_sources/moved_strap.def \
+	    > $(BUILD)/power_sources/moved_strap.log 2>&1 \
+	    || { echo "test-check-power-sources: a moved strap passed" >&2; exit 1; }
+	@grep -q 'does not match' $(BUILD)/power_sources/moved_strap.log \
+	    || { echo "test-check-power-sources: failed for another reason" >&2; cat $(BUILD)/power_sources/moved_strap.log; exit 1; }
+	@echo "test-check-power-sources: a strap moved by one pitch fails as it must"
 
 # CI holds the routed design to no router violation and no negative slack
 # that signoff/pending does not list.

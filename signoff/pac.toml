@@ -2,7 +2,7 @@
 # pac.toml : sign-off configuration of the pac block
 # ============================================================================
 
-include  = "signoff/pac.limits.toml"
+include  = ["signoff/pac.limits.toml", "signoff/pac.sources.toml"]
 design   = "design.json"
 patience = 4
 
