@@ -11,13 +11,14 @@ TREE_SLEW_NS=0.6
 TREE_CORNER=ss
 
 usage() {
-    echo "usage: check_clock_tree.sh --def DEF --spef SPEF --sram-lib LIB --lef LEF... \\" >&2
+    echo "usage: check_clock_tree.sh --def DEF --spef [CORNER=]SPEF... --sram-lib LIB --lef LEF... \\" >&2
     echo "           --mode NAME=SDC... [--out DIR] [--jobs N]" >&2
     exit 2
 }
 
 def_file=""
 spef_file=""
+declare -A corner_spef=()
 sram_lib=""
 lefs=()
 modes=()
@@ -27,7 +28,11 @@ jobs=2
 while [ $# -gt 0 ]; do
     case $1 in
         --def)      def_file=$2; shift 2 ;;
-        --spef)     spef_file=$2; shift 2 ;;
+        --spef)     case $2 in
+                        ss=*|ff=*|tt=*) corner_spef[${2%%=*}]=${2#*=} ;;
+                        *)              spef_file=$2 ;;
+                    esac
+                    shift 2 ;;
         --sram-lib) sram_lib=$2; shift 2 ;;
         --lef)      lefs+=("$2"); shift 2 ;;
         --mode)     modes+=("$2"); shift 2 ;;
@@ -36,10 +41,18 @@ while [ $# -gt 0 ]; do
         *)          usage ;;
     esac
 done
-[ -n "$def_file" ] && [ -n "$spef_file" ] && [ -n "$sram_lib" ] || usage
+[ -n "$def_file" ] && [ -n "$sram_lib" ] || usage
 [ ${#lefs[@]} -gt 0 ] && [ ${#modes[@]} -gt 0 ] || usage
 
-for file in "$def_file" "$spef_file" "$sram_lib" "${lefs[@]}"; do
+# One SPEF serves every corner unless a corner is given its own.
+for corner in ss ff tt; do
+    if [ -z "${corner_spef[$corner]:-}" ]; then
+        [ -n "$spef_file" ] || usage
+        corner_spef[$corner]=$spef_file
+    fi
+done
+
+for file in "$def_file" "${corner_spef[@]}" "$sram_lib" "${lefs[@]}"; do
     if [ ! -r "$file" ]; then
         echo "check_clock_tree: $file cannot be read" >&2
         exit 2
@@ -80,7 +93,7 @@ done
 run_one() {
     local mode=$1 sdc=$2 corner=$3
     CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_SDC=$sdc \
-    CHECK_DEF=$def_file CHECK_SPEF=$spef_file \
+    CHECK_DEF=$def_file CHECK_SPEF=${corner_spef[$corner]} \
     CHECK_LEFS="${lefs[*]}" CHECK_LIBS="${corner_lib[$corner]} $sram_lib" \
     CHECK_TREE_SLEW=$TREE_SLEW_NS CHECK_INSERTION=$INSERTION_NS CHECK_SKEW=$SKEW_NS \
     CHECK_TREE_CORNER=$TREE_CORNER CHECK_MAIN_MODE=$main_mode \
