@@ -1,15 +1,15 @@
 # ============================================================================
-# 10_views.tcl : hand-off views of the routed block
+# 10_views.tcl : hand-off views of one revision of the block
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 
-set views   [env_or VIEWS_DIR $results/views]
+set views   $::env(VIEWS_DIR)
 set job     $::env(VIEW_JOB)
 set corner  [env_or VIEW_CORNER ""]
 set mode    [env_or VIEW_MODE func]
 set prefix  [expr {$mode eq "func" ? $design : "${design}_$mode"}]
-set routed  $results/8_finish.odb
+set routed  [env_or VIEW_DB ""]
 
 # Corner          RC rules
 set rc_corners {
@@ -43,17 +43,28 @@ if {$job eq "extract"} {
 
 # Each corner gets a session of its own. With several corners loaded the
 # fast view takes the slow clock-to-output, which hides hold misses at the
-# chip. VIEW_SDC is a copy of the mode's constraints without set_driving_cell,
-# because write_timing_model can count the clock port's driving cell into
-# every arc.
+# chip.
 if {$job eq "timing"} {
     set_thread_count $threads
     read_liberty [cell_lib $corner]
     read_liberty $sram_lib
     read_db $routed
 
+    # write_timing_model can count the clock port's driving cell into every
+    # arc, so set_driving_cell is turned off while the constraints are read.
+    # A filtered copy would not serve, because the ECO's constraints source
+    # the base file.
+    rename set_driving_cell views_set_driving_cell
+    proc set_driving_cell {args} {
+        incr ::driving_cells_skipped
+    }
+    set ::driving_cells_skipped 0
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
+    rename set_driving_cell {}
+    rename views_set_driving_cell set_driving_cell
+    puts "views: $::driving_cells_skipped set_driving_cell commands left out"
+
     read_spef $views/${design}_$corner.spef
 
     report_worst_slack -max
@@ -121,7 +132,7 @@ if {$job eq "check_views"} {
     read_lef $tech_lef
     read_lef $cell_lef
     read_lef $sram_lef
-    read_def $::env(FINAL_DEF)
+    read_def $::env(VIEW_DEF)
     set block [ord::get_db_block]
     set die   [$block getDieArea]
 
@@ -215,18 +226,63 @@ proc timer_messages {command} {
     return $text
 }
 
-if {$job in {check_constraints check_parasitics}} {
+# Clocks, uncertainties, transition limits and case analysis, as the timer
+# writes them
+proc revision_lines {file} {
+    set channel [open $file]
+    set lines {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(create_clock|set_clock_uncertainty|set_max_transition|set_case_analysis) } $line]} {
+            lappend lines $line
+        }
+    }
+    close $channel
+    return [lsort $lines]
+}
+
+if {$job in {source_constraints check_constraints check_parasitics}} {
     read_liberty [cell_lib tt_025C_1v80]
     read_liberty $sram_lib
     read_verilog $views/$design.v
     link_design $design
     set messages {}
+    set work $::env(VIEWS_WORK)
 }
 
+# The revision's own constraints, written back by the timer for comparison
+if {$job eq "source_constraints"} {
+    read_sdc $::env(VIEW_SDC)
+    write_sdc -digits 4 $work/source_$prefix.sdc
+    puts "views: [file tail $::env(VIEW_SDC)] written back for $prefix.sdc"
+}
+
+# The view must set the same clocks, hold and setup uncertainty, transition
+# limits and case analysis as the revision's constraints, so a view written
+# from the other revision's constraints fails here.
 if {$job eq "check_constraints"} {
     append messages [timer_messages [list read_sdc $views/$prefix.sdc]]
     append messages [timer_messages {check_setup -no_input_delay -no_output_delay}]
     puts "views: $prefix.sdc [llength [all_clocks]] clocks"
+
+    write_sdc -digits 4 $work/read_$prefix.sdc
+    set expected [revision_lines $work/source_$prefix.sdc]
+    set found    [revision_lines $work/read_$prefix.sdc]
+    foreach line $expected {
+        if {$line ni $found} {
+            append messages "$prefix.sdc lacks: $line\n"
+        }
+    }
+    foreach line $found {
+        if {$line ni $expected} {
+            append messages "$prefix.sdc also has: $line\n"
+        }
+    }
+    if {[lsearch -glob $found {set_clock_uncertainty -hold *}] < 0} {
+        append messages "$prefix.sdc sets no hold uncertainty\n"
+    }
+    foreach line [lsearch -all -inline -regexp $found {^set_(clock_uncertainty -hold|max_transition) }] {
+        puts "views: $line"
+    }
 }
 
 if {$job eq "check_parasitics"} {

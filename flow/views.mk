@@ -1,31 +1,15 @@
 # ============================================================================
-# views.mk : hand-off views of the routed block
+# views.mk : hand-off views of the base and ECO revisions
 # ============================================================================
 
 # Included at the end of flow/route.mk. The sessions run like the layout
 # stages, with FLOW_ENV and the place_and_route call.
 
-VIEWS_DIR      := $(BUILD)/views
-VIEWS_WORK     := $(BUILD)/views_work
 VIEWS_SCRIPT   := $(FLOW_DIR)/10_views.tcl
 VIEWS_THREADS  ?= 4
-ROUTED_DB      := $(BUILD)/8_finish.odb
-
-VIEW_CORNERS   := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_SPEFS     := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef)
-VIEW_LIBS      := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
-SHIFT_LIBS     := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_shift_%.lib)
-VIEW_SDC       := $(VIEWS_DIR)/$(TOP).sdc
-SHIFT_SDC      := $(VIEWS_DIR)/$(TOP)_shift.sdc
-VIEW_LEF       := $(VIEWS_DIR)/$(TOP).lef
-VIEW_NETLIST   := $(VIEWS_DIR)/$(TOP).v
-VIEW_GDS       := $(VIEWS_DIR)/$(TOP).gds
-VIEW_FILES     := $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_SPEFS) \
-                  $(VIEW_LIBS) $(SHIFT_LIBS) $(VIEW_SDC) $(SHIFT_SDC)
-
-VIEWS_CHECKED  := $(VIEWS_WORK)/checked
 VIEWS_READER   := openroad -exit -no_init -no_splash
 VIEWS_TIMER    := sta -exit -no_init -no_splash
+VIEW_CORNERS   := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # Ports that need no arc in the functional views: the test inputs, which
 # case analysis holds, bit 31 of the write data, which no register reads, and
@@ -34,90 +18,228 @@ VIEWS_TIMER    := sta -exit -no_init -no_splash
 VIEW_UNTIMED   := test_mode scan_en reg_wdata[31] scan_out
 SHIFT_TIMED    := clk reg_clk scan_in scan_out
 
-VIEWS_ENV       = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR)
-VIEWS_CHECK_ENV = FINAL_DEF=$(FINAL_DEF) VIEW_UNTIMED="$(VIEW_UNTIMED)" VIEW_SHIFT_TIMED="$(SHIFT_TIMED)"
+# ----------------------------------------------------------------------------
+# Revisions
+# ----------------------------------------------------------------------------
 
-$(VIEW_FILES) $(VIEWS_CHECKED): private PLACE_THREADS = $(VIEWS_THREADS)
-$(VIEW_FILES) $(VIEWS_CHECKED): private PNR_THREADS = $(VIEWS_THREADS)
+# eco/eco.mk is read after this file, so the ECO's paths are taken in
+# prerequisites by second expansion, once every makefile is in.
+.SECONDEXPANSION:
+
+ECO_DIR             ?= $(BUILD)/eco
+
+# Base, current stepping
+VIEWS_BASE_HOME      = $(BUILD)
+VIEWS_BASE_DB        = $(BUILD)/8_finish.odb
+VIEWS_BASE_DEF       = $(FINAL_DEF)
+VIEWS_BASE_NETLIST   = $(FINAL_NETLIST)
+VIEWS_BASE_GDS       = $(FINAL_GDS)
+VIEWS_BASE_FUNC      = $(SDC_FUNC)
+VIEWS_BASE_SHIFT     = $(SDC_SHIFT)
+VIEWS_BASE_READS     = $(SDC_FUNC) $(SDC_SHIFT)
+
+# ECO, next stepping
+VIEWS_ECO_HOME       = $(ECO_DIR)
+VIEWS_ECO_DB         = $(ECO_ODB)
+VIEWS_ECO_DEF        = $(ECO_DEF)
+VIEWS_ECO_NETLIST    = $(ECO_NETLIST)
+VIEWS_ECO_GDS        = $(ECO_GDS)
+VIEWS_ECO_FUNC       = $(ECO_SDC_FUNC)
+VIEWS_ECO_SHIFT      = $(ECO_SDC_SHIFT)
+VIEWS_ECO_READS      = $(ECO_SDCS)
+
+# A revision's layout is read from SOURCE, its home folder unless another
+# copy of the layout is named, and its views are written under OUT.
+VIEWS_BASE_SOURCE   ?= $(VIEWS_BASE_HOME)
+VIEWS_BASE_OUT      ?= $(BUILD)
+VIEWS_ECO_SOURCE    ?= $(VIEWS_ECO_HOME)
+VIEWS_ECO_OUT       ?= $(ECO_DIR)
+
+# $(call view_input,REVISION,FILE)
+view_input = $(patsubst $(VIEWS_$(1)_HOME)/%,$(VIEWS_$(1)_SOURCE)/%,$(VIEWS_$(1)_$(2)))
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+
+# The recipes take the revision from these settings of its targets.
+VIEWS_ENV       = $(FLOW_ENV) VIEWS_DIR=$(views_dir) VIEWS_WORK=$(views_work) \
+                  VIEW_DB=$(call view_input,$(revision),DB)
+VIEWS_CHECK_ENV = VIEW_DEF=$(call view_input,$(revision),DEF) \
+                  VIEW_UNTIMED="$(VIEW_UNTIMED)" VIEW_SHIFT_TIMED="$(SHIFT_TIMED)"
 
 # $(call run_view,NAME,SETTINGS)
 define run_view
-	@mkdir -p $(LAYOUT_LOGS) $(VIEWS_DIR)
-	@echo "views: $(1)"
-	@$(VIEWS_ENV) $(2) $(call place_and_route,$(VIEWS_SCRIPT),$(LAYOUT_LOGS)/10_$(1).log) > /dev/null \
-	    || { tail -n 30 $(LAYOUT_LOGS)/10_$(1).log; exit 1; }
+	@test -n "$(call view_input,$(revision),DB)" \
+	    || { echo "make: no $(revision_name) database is named, so its views cannot be written" >&2; exit 1; }
+	@mkdir -p $(views_logs) $(views_dir) $(views_work)
+	@echo "views $(revision_name): $(1)"
+	@$(VIEWS_ENV) $(2) $(call place_and_route,$(VIEWS_SCRIPT),$(views_logs)/10_$(1).log) > /dev/null \
+	    || { tail -n 30 $(views_logs)/10_$(1).log; exit 1; }
 endef
 
 # $(call check_view,NAME,TOOL,SETTINGS)
 define check_view
-	@mkdir -p $(LAYOUT_LOGS)
-	@echo "views: $(1)"
-	@$(VIEWS_ENV) $(3) $(2) $(VIEWS_SCRIPT) > $(LAYOUT_LOGS)/10_$(1).log 2>&1 \
-	    || { tail -n 30 $(LAYOUT_LOGS)/10_$(1).log; exit 1; }
-	@grep '^views:' $(LAYOUT_LOGS)/10_$(1).log
+	@mkdir -p $(views_logs) $(views_work)
+	@echo "views $(revision_name): $(1)"
+	@$(VIEWS_ENV) $(3) $(2) $(VIEWS_SCRIPT) > $(views_logs)/10_$(1).log 2>&1 \
+	    || { tail -n 30 $(views_logs)/10_$(1).log; exit 1; }
+	@grep '^views:' $(views_logs)/10_$(1).log
 endef
 
 # ----------------------------------------------------------------------------
+# GDS check
+# ----------------------------------------------------------------------------
+
+# Read by KLayout against the abstract: one top cell of the block's name,
+# the abstract's outline, a label for every pin, and every pin shape also on
+# the drawing datatype.
+define views_gds_check
+import re
+import sys
+
+import klayout.db as db
+
+gds_file, lef_file, top_name = sys.argv[1:4]
+with open(lef_file) as file:
+    lef = file.read()
+width, height = (float(value) for value in re.search(r"^ *SIZE +(\S+) +BY +(\S+)", lef, re.M).groups())
+pins = set(re.findall(r"^ *PIN +(\S+)", lef, re.M))
+
+layout = db.Layout()
+layout.read(gds_file)
+faults = []
+tops = [cell.name for cell in layout.top_cells()]
+if tops != [top_name]:
+    sys.exit("views: %s has the top cells %s" % (gds_file, tops))
+top = layout.top_cell()
+
+box = top.dbbox()
+if (abs(box.left) > 0.001 or abs(box.bottom) > 0.001
+        or abs(box.width() - width) > 0.001 or abs(box.height() - height) > 0.001):
+    faults.append("outline %s differs from the abstract's %g x %g um" % (box, width, height))
+
+labels = set()
+pin_shapes = 0
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype == 5:
+        labels.update(shape.text_string for shape in top.shapes(index).each() if shape.is_text())
+    if info.datatype == 16:
+        drawn = layout.find_layer(info.layer, 20)
+        pins_here = db.Region(top.shapes(index))
+        pin_shapes += pins_here.count()
+        uncovered = pins_here if drawn is None else pins_here - db.Region(top.shapes(drawn))
+        if not uncovered.is_empty():
+            faults.append("%d pin shapes on %d/16 lack a drawn shape" % (uncovered.count(), info.layer))
+for name in sorted(pins - labels):
+    faults.append("no label for pin %s" % name)
+
+print("views: GDS top cell %s, %.2f x %.2f um, %d labels, %d pin shapes"
+      % (top.name, box.width(), box.height(), len(labels), pin_shapes))
+for fault in faults:
+    print("views: " + fault)
+if faults:
+    sys.exit("views: %d faults in %s" % (len(faults), gds_file))
+endef
+
+# ----------------------------------------------------------------------------
+# Rules of one revision
+# ----------------------------------------------------------------------------
+
+# $(call views_rules,REVISION,NAME)
+define views_rules
+views_$(2)_work     := $(VIEWS_$(1)_OUT)/views_work
+views_$(2)_spefs    := $(VIEW_CORNERS:%=$(VIEWS_$(1)_OUT)/views/$(TOP)_%.spef)
+views_$(2)_libs     := $(VIEW_CORNERS:%=$(VIEWS_$(1)_OUT)/views/$(TOP)_%.lib)
+views_$(2)_shifts   := $(VIEW_CORNERS:%=$(VIEWS_$(1)_OUT)/views/$(TOP)_shift_%.lib)
+views_$(2)_sdcs     := $(VIEWS_$(1)_OUT)/views/$(TOP).sdc $(VIEWS_$(1)_OUT)/views/$(TOP)_shift.sdc
+views_$(2)_lef      := $(VIEWS_$(1)_OUT)/views/$(TOP).lef
+views_$(2)_netlist  := $(VIEWS_$(1)_OUT)/views/$(TOP).v
+views_$(2)_gds      := $(VIEWS_$(1)_OUT)/views/$(TOP).gds
+views_$(2)_files    := $$(views_$(2)_gds) $$(views_$(2)_lef) $$(views_$(2)_netlist) \
+                       $$(views_$(2)_spefs) $$(views_$(2)_libs) $$(views_$(2)_shifts) $$(views_$(2)_sdcs)
+views_$(2)_checked  := $(VIEWS_$(1)_OUT)/views_work/checked
+
+$$(views_$(2)_files) $$(views_$(2)_checked): private revision      = $(1)
+$$(views_$(2)_files) $$(views_$(2)_checked): private revision_name = $(2)
+$$(views_$(2)_files) $$(views_$(2)_checked): private views_dir     = $(VIEWS_$(1)_OUT)/views
+$$(views_$(2)_files) $$(views_$(2)_checked): private views_work    = $(VIEWS_$(1)_OUT)/views_work
+$$(views_$(2)_files) $$(views_$(2)_checked): private views_logs    = $(VIEWS_$(1)_OUT)/logs
+$$(views_$(2)_files) $$(views_$(2)_checked): private PLACE_THREADS = $(VIEWS_THREADS)
+$$(views_$(2)_files) $$(views_$(2)_checked): private PNR_THREADS   = $(VIEWS_THREADS)
+
 # Parasitics and timing views
-# ----------------------------------------------------------------------------
+$$(views_$(2)_spefs): $(VIEWS_$(1)_OUT)/views/$(TOP)_%.spef: $$$$(call view_input,$(1),DB) $(VIEWS_SCRIPT)
+	$$(call run_view,extract_$$*,VIEW_JOB=extract VIEW_CORNER=$$*)
 
-$(VIEW_SPEFS): $(VIEWS_DIR)/$(TOP)_%.spef: $(ROUTED_DB) $(VIEWS_SCRIPT)
-	$(call run_view,extract_$*,VIEW_JOB=extract VIEW_CORNER=$*)
+$$(views_$(2)_libs): $(VIEWS_$(1)_OUT)/views/$(TOP)_%.lib: $(VIEWS_$(1)_OUT)/views/$(TOP)_%.spef \
+                     $$$$(VIEWS_$(1)_READS) $(SRAM_LIB) $(VIEWS_SCRIPT)
+	$$(call run_view,func_$$*,VIEW_JOB=timing VIEW_MODE=func VIEW_CORNER=$$* VIEW_SDC=$$(VIEWS_$(1)_FUNC))
 
-# write_timing_model can count the clock port's driving cell into every arc,
-# so the timing views read copies of the constraints without set_driving_cell.
-MODEL_SDC_FUNC  := $(VIEWS_WORK)/$(notdir $(SDC_FUNC))
-MODEL_SDC_SHIFT := $(VIEWS_WORK)/$(notdir $(SDC_SHIFT))
+$$(views_$(2)_shifts): $(VIEWS_$(1)_OUT)/views/$(TOP)_shift_%.lib: $(VIEWS_$(1)_OUT)/views/$(TOP)_%.spef \
+                       $$$$(VIEWS_$(1)_READS) $(SRAM_LIB) $(VIEWS_SCRIPT)
+	$$(call run_view,shift_$$*,VIEW_JOB=timing VIEW_MODE=shift VIEW_CORNER=$$* VIEW_SDC=$$(VIEWS_$(1)_SHIFT))
 
-$(MODEL_SDC_FUNC) $(MODEL_SDC_SHIFT): $(VIEWS_WORK)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
-	@test $$(grep -c 'set_driving_cell' $@) -eq 0 \
-	    || { echo "make: $@ still sets a driving cell" >&2; exit 1; }
+# Constraints, the revision's own
+$(VIEWS_$(1)_OUT)/views/$(TOP).sdc: $$(views_$(2)_spefs) $$$$(VIEWS_$(1)_READS) $(SRAM_LIB) $(VIEWS_SCRIPT)
+	$$(call run_view,sdc_func,VIEW_JOB=constraints VIEW_MODE=func VIEW_SDC=$$(VIEWS_$(1)_FUNC))
 
-$(VIEW_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(MODEL_SDC_FUNC) $(SRAM_LIB) $(VIEWS_SCRIPT)
-	$(call run_view,func_$*,VIEW_JOB=timing VIEW_MODE=func VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC_FUNC))
+$(VIEWS_$(1)_OUT)/views/$(TOP)_shift.sdc: $$(views_$(2)_spefs) $$$$(VIEWS_$(1)_READS) $(SRAM_LIB) $(VIEWS_SCRIPT)
+	$$(call run_view,sdc_shift,VIEW_JOB=constraints VIEW_MODE=shift VIEW_SDC=$$(VIEWS_$(1)_SHIFT))
 
-$(SHIFT_LIBS): $(VIEWS_DIR)/$(TOP)_shift_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(MODEL_SDC_SHIFT) $(SRAM_LIB) $(VIEWS_SCRIPT)
-	$(call run_view,shift_$*,VIEW_JOB=timing VIEW_MODE=shift VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC_SHIFT))
-
-# ----------------------------------------------------------------------------
-# Constraints
-# ----------------------------------------------------------------------------
-
-$(VIEW_SDC): $(VIEW_SPEFS) $(SDC_FUNC) $(SRAM_LIB) $(VIEWS_SCRIPT)
-	$(call run_view,sdc_func,VIEW_JOB=constraints VIEW_MODE=func VIEW_SDC=$(SDC_FUNC))
-
-$(SHIFT_SDC): $(VIEW_SPEFS) $(SDC_SHIFT) $(SRAM_LIB) $(VIEWS_SCRIPT)
-	$(call run_view,sdc_shift,VIEW_JOB=constraints VIEW_MODE=shift VIEW_SDC=$(SDC_SHIFT))
-
-# ----------------------------------------------------------------------------
 # Abstract, netlist and GDS
+$$(views_$(2)_lef): $$$$(call view_input,$(1),DB) $(VIEWS_SCRIPT)
+	$$(call run_view,abstract,VIEW_JOB=abstract)
+
+$$(views_$(2)_netlist): $$$$(call view_input,$(1),NETLIST)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$(views_$(2)_gds): $$$$(call view_input,$(1),GDS)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# Read-back by the open tools, which the chip may use
+$$(views_$(2)_checked): $$(views_$(2)_files) $$$$(call view_input,$(1),DEF) \
+                        $$$$(VIEWS_$(1)_READS) $(SRAM_LEF)
+	$$(call check_view,check_views,$$(VIEWS_READER),VIEW_JOB=check_views $$(VIEWS_CHECK_ENV))
+	$$(call check_view,source_sdc_func,$$(VIEWS_TIMER),VIEW_JOB=source_constraints VIEW_MODE=func VIEW_SDC=$$(VIEWS_$(1)_FUNC))
+	$$(call check_view,check_sdc_func,$$(VIEWS_TIMER),VIEW_JOB=check_constraints VIEW_MODE=func)
+	$$(call check_view,source_sdc_shift,$$(VIEWS_TIMER),VIEW_JOB=source_constraints VIEW_MODE=shift VIEW_SDC=$$(VIEWS_$(1)_SHIFT))
+	$$(call check_view,check_sdc_shift,$$(VIEWS_TIMER),VIEW_JOB=check_constraints VIEW_MODE=shift)
+	$$(call check_view,check_spef,$$(VIEWS_TIMER),VIEW_JOB=check_parasitics)
+	@echo "views $(2): check_gds"
+	@python3 -c "$$$$VIEWS_GDS_CHECK" $$(views_$(2)_gds) $$(views_$(2)_lef) $(TOP) \
+	    > $(VIEWS_$(1)_OUT)/logs/10_check_gds.log 2>&1 \
+	    || { tail -n 30 $(VIEWS_$(1)_OUT)/logs/10_check_gds.log; exit 1; }
+	@grep '^views:' $(VIEWS_$(1)_OUT)/logs/10_check_gds.log
+	@touch $$@
+
+$$(views_$(2)_checked): export VIEWS_GDS_CHECK = $$(views_gds_check)
+
+.PHONY: views-$(2)
+views-$(2): $$(views_$(2)_files) $$(views_$(2)_checked)
+endef
+
+$(eval $(call views_rules,BASE,base))
+$(eval $(call views_rules,ECO,eco))
+
+# ----------------------------------------------------------------------------
+# Both revisions
 # ----------------------------------------------------------------------------
 
-$(VIEW_LEF): $(ROUTED_DB) $(VIEWS_SCRIPT)
-	$(call run_view,abstract,VIEW_JOB=abstract)
+# The chip takes either revision in the same place, so the two abstracts
+# must match line for line but for the pins' antenna areas, which the ECO's
+# buffers can change.
+VIEWS_SAME_ABSTRACT := $(views_eco_work)/same_abstract
 
-$(VIEW_NETLIST): $(FINAL_NETLIST)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEW_GDS): $(FINAL_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
-
-# ----------------------------------------------------------------------------
-# Read-back checks
-# ----------------------------------------------------------------------------
-
-# The views are read back by the open tools, which the chip may use.
-$(VIEWS_CHECKED): $(VIEW_FILES) $(FINAL_DEF) $(SRAM_LEF)
-	$(call check_view,check_views,$(VIEWS_READER),VIEW_JOB=check_views $(VIEWS_CHECK_ENV))
-	$(call check_view,check_sdc_func,$(VIEWS_TIMER),VIEW_JOB=check_constraints VIEW_MODE=func)
-	$(call check_view,check_sdc_shift,$(VIEWS_TIMER),VIEW_JOB=check_constraints VIEW_MODE=shift)
-	$(call check_view,check_spef,$(VIEWS_TIMER),VIEW_JOB=check_parasitics)
-	@mkdir -p $(@D)
+$(VIEWS_SAME_ABSTRACT): $(views_base_lef) $(views_eco_lef)
+	@echo "views: same_abstract"
+	@diff <(grep -v ANTENNA $(views_base_lef)) <(grep -v ANTENNA $(views_eco_lef)) > $@.diff \
+	    || { head -n 20 $@.diff; echo "make: the ECO's abstract differs from the base's" >&2; exit 1; }
+	@echo "views: $(views_eco_lef) matches $(views_base_lef) but for antenna areas"
 	@touch $@
 
 .PHONY: views
-views: $(VIEW_FILES) $(VIEWS_CHECKED)
+views: views-base views-eco $(VIEWS_SAME_ABSTRACT)
