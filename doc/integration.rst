@@ -8,13 +8,23 @@ Hearst-PAC Integration Notes
 
 Hearst-PAC (block ``pac``) is one hard block in sky130hd, placed once per chip
 beside the delay-and-sum front end with its west edge facing it. It contains
-ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and about 85,000 cells on a
-die of about 1,772 x 2,649 um. It routes its signals on met1 to met4 and
-uses met5 for supply straps only. Its abstract obstructs every layer up to
-met5 over the whole die, so the chip routes neither signals nor straps across
-the block. The behaviour at the ports is given in the Hearst-PAC Interface
-Specification, and the floorplan behind these notes in the Hearst-PAC Design
-Plan.
+ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and about 70,000 placed
+cells, which hold five correlator lanes, the largest lane count that the
+specification accepts. The die is planned at about 1,789 x 2,675 um. Its core
+of about 1,769 x 2,653 um is sized from the growth of the cell area measured
+from the netlist to the routed design, so that the routed design fills it to
+55% as the Hearst-PAC Design Plan defines utilization. The block routes its
+signals on met1 to met4 and uses met5 for supply straps only. Its abstract
+obstructs every layer up to met5 over the whole die, so the chip routes
+neither signals nor straps across the block. The behaviour at the ports is
+given in the Hearst-PAC Interface Specification, and the floorplan behind
+these notes in the Hearst-PAC Design Plan.
+
+The block is delivered in two revisions. The base revision is taped out in
+the chip's current stepping. The ECO revision is for the next stepping,
+whose constraints carry the foundry's aging guard band. Both have the same
+outline, pins, power grid and logic, so sections 1 to 5 hold for both, and
+section 6 gives the views of each and what differs between them.
 
 Figures here are planned values. The measured ones are reported with the runs
 and in the README.
@@ -125,10 +135,9 @@ east and 10.88 um north of the die's corner. The block's met5 straps lie on
 the chip's strap pitch of 54.4 um and run from the west to the east core
 edge. The abstract obstructs met5 over the whole die, so the chip cannot run
 its own straps across the block. It places the block so that its met5
-straps line up with the block's pins, ends them at the block's west and east
-edges and joins them to the pins there. The block's straps then carry the
-supply across it. These values are those set by the grid script in
-``flow/``.
+straps line up with the block's pins, and joins every strap of both nets at
+its west and east ends. The block's straps then carry the supply across it.
+These values are those set by the grid script in ``flow/``.
 
 4.2 Power and drop
 ------------------
@@ -143,14 +152,14 @@ Cell power, sustained workload                   78 mW
 Cell power, idle with the clock running          3.7 mW
 SRAMs, each while clocked                        4 mW
 Block total, full load                           0.12 W, 65 mA
-Static drop inside the block, from its met5      below 4 mV
 ===============================================  ===============
 
-The block is signed off at 3% of static drop on each rail, counted from its
-met5 pins. Fed only at its west and east ends, as the chip feeds it, a met5
-strap adds about 3.3 mV to that figure (Hearst-PAC Design Plan, section 4.5).
-The chip's drop down to those pins adds to it, so the chip's own budget must
-leave room for the block's measured share.
+The block is signed off at 3% of static drop on each rail. Sign-off computes
+the drop with its feed points at exactly the west and east ends of every
+met5 strap of ``VDD`` and ``VSS``, where the chip joins them, so the block's
+measured drop is the drop that the chip sees at its joints and no figure is
+added to it by hand. The chip's own drop down to those joints adds to the
+block's, so the chip's budget must leave room for the block's measured share.
 
 5. SRAM timing views
 ====================
@@ -171,9 +180,27 @@ with that reason in the sign-off configuration.
 6. Hand-off views
 =================
 
-``make views`` writes the views of the routed block into
-``build/pac/views/``. Every view is written from the routed database after
-fill, and none is committed. The files are listed below.
+Each revision is handed off as its own set of views, written from its own
+routed database after fill. The chip takes the base set for the current
+stepping and the ECO set for the next. ``make views-base`` and
+``make views-eco`` write one set each, and ``make views`` writes both. No
+view is committed. The two sets are listed below.
+
+========  ================  ==============================  ======================================  ========================
+Set       Stepping          Database                        Constraints                             Folder
+========  ================  ==============================  ======================================  ========================
+Base      current           ``build/pac/8_finish.odb``      ``constraints/pac_func.sdc``,           ``build/pac/views/``
+                                                            ``constraints/pac_shift.sdc``
+ECO       next              ``build/pac/eco/3_finish.odb``  ``constraints/pac_eco_func.sdc``,       ``build/pac/eco/views/``
+                                                            ``constraints/pac_eco_shift.sdc``
+========  ================  ==============================  ======================================  ========================
+
+The ECO database is written by ``make eco`` from the routed base, in the
+folder given by ``ECO_DIR``. Both folders hold the files below under the same
+names, with the same cell and library names, so the chip changes revision by
+changing the folder. The corners are ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95, and the modes are functional (``func``) and scan shift
+(``shift``).
 
 ================================  ===================================================
 File                              Contents
@@ -194,17 +221,50 @@ File                              Contents
 ``pac_shift.sdc``                 scan shift constraints, written after the tree
 ================================  ===================================================
 
-6.1 Timing views
+6.1 Differences between the revisions
+-------------------------------------
+
+The next stepping adopts the foundry's aging guard band, which raises the
+hold uncertainty and lowers the transition limit. The ECO revision meets
+those limits by a script on the routed base, which adds or resizes cells
+only where the base misses them. The revisions compare as below.
+
+===============================  =========================  ============================================
+Item                             Base                       ECO
+===============================  =========================  ============================================
+Hold uncertainty                 0.04 ns                    0.06 ns
+Maximum transition, data nets    1.5 ns                     1.0 ns
+Maximum transition, clock nets   1.5 ns                     1.0 ns
+Clocks and port budgets          section 2                  the base's
+Cells                            as routed                  buffers added on nets over the transition
+                                                            limit and on hold misses, cells and clock
+                                                            buffers resized in place
+Outline, pins, pin order         as routed                  the base's
+Power grid                       as routed                  the base's
+Logic                            the RTL's                  the same, proved equal to the RTL
+===============================  =========================  ============================================
+
+At most 4% of the standard cells are added, resized or moved, and the clock
+tree keeps its topology. Every changed instance is listed in the ECO's change
+report (``reports/changes.rpt`` under ``ECO_DIR``), and the count is given
+with the runs. Because the outline, pins and grid are the base's, the two
+abstracts are identical but for the antenna areas of the pins, which an added
+buffer can change, and ``make views`` fails otherwise. The timing views of
+each revision limit the transition at every pin to that revision's maximum,
+so in the next stepping the chip must drive the block's inputs within
+1.0 ns.
+
+6.2 Timing views
 ----------------
 
 Each timing view is written in a session that loads only its own corner and
-the SPEF of that corner, so the fast view keeps the fast clock-to-output. It
-is written from the mode's constraints without the ``set_driving_cell``
-lines, so no arc contains the delay of an outside driver. The arcs count
-from the block's ``clk`` and ``reg_clk`` pins and include the tree's
-insertion delay. They carry none of the block's derates, so the chip
-derates the block as it derates its own cells. No port path passes through
-an SRAM, so the views do not rest on the SRAMs' typical-only timing.
+the SPEF of that corner, so the fast view keeps the fast clock-to-output.
+``set_driving_cell`` is turned off while the mode's constraints are read, so
+no arc contains the delay of an outside driver. The arcs count from the
+block's ``clk`` and ``reg_clk`` pins and include the tree's insertion delay.
+They carry none of the block's derates, so the chip derates the block as it
+derates its own cells. No port path passes through an SRAM, so the views do
+not rest on the SRAMs' typical-only timing.
 
 The functional views give no arc to ``test_mode`` and ``scan_en``, which
 case analysis holds at 0, to ``reg_wdata[31]``, which no register reads,
@@ -214,38 +274,50 @@ time ``scan_in`` and ``scan_out`` against their chain clocks.
 The parasitics are extracted with the PDK's calibre rules at maximum,
 nominal and minimum RC for the slow, typical and fast corners.
 
-6.2 Constraints
+6.3 Constraints
 ---------------
 
-The two constraint files are written by the timer with the tree built and
-the parasitics of all three corners loaded. Every port budget is a plain
-delay against the ``-reference_pin`` of the register nearest the mean clock
-arrival at every corner, so the files read in any SDC timer without the
-block's own scripts. The library names are left out of cell references, so
-each file reads with any corner's libraries.
+The two constraint files of each set are written from that revision's own
+constraints by the timer, with the tree built and the parasitics of all
+three corners loaded. Every port budget is a plain delay against the
+``-reference_pin`` of the register nearest the mean clock arrival at every
+corner, so the files read in any SDC timer without the block's own scripts.
+The library names are left out of cell references, so each file reads with
+any corner's libraries.
 
-6.3 Abstract and GDS
+6.4 Abstract and GDS
 --------------------
 
 The LEF obstructs every layer that the block uses, the wells and li1 to
 met5, over the whole die. Its signal pins lie on the die edges. Its ``VDD``
 and ``VSS`` pins are the met5 straps, which lie inside the met5
 obstruction, so the chip joins its grid to those pins and routes nothing
-across the block. The
-pins carry the antenna areas of the routed design. In the GDS the pin
-shapes are also copied from the pin datatype to the drawing datatype
-(16 to 20), because the chip's wires can otherwise stop short of them.
+across the block. The pins carry the antenna areas of the routed design. In
+the GDS the pin shapes are also copied from the pin datatype to the drawing
+datatype (16 to 20), because the chip's wires can otherwise stop short of
+them.
 
-6.4 Read-back
+6.5 Read-back
 -------------
 
-``make views`` fails unless every view reads back in the open tools.
-OpenROAD reads the LEF against the routed DEF and requires the die size and
-every port with its direction and a shape. It then reads each Liberty file,
-which must hold every port and the arcs given in section 6.1. OpenSTA reads
-both constraint files and the three SPEF files on ``pac.v``, and any
-message from it fails the build. The logs are in ``build/pac/logs/``
-(``10_*.log``).
+Each set is read back by the open tools, and its target fails unless every
+check below passes. A check that cannot run, for a missing file or tool,
+also fails it. The logs are the ``10_*.log`` files in ``build/pac/logs/`` and
+``build/pac/eco/logs/``.
+
+==================  ============  ====================================================================
+Files               Reader        Requirement
+==================  ============  ====================================================================
+``pac.lef``         OpenROAD      read against the revision's routed DEF, with the die size and every
+                                  port with its direction and a shape
+``pac*.lib``        OpenROAD      every port, and the arcs given in section 6.2
+``pac*.sdc``        OpenSTA       read on ``pac.v`` without a message, with the clocks, uncertainties,
+                                  transition limits and case analysis of the revision's constraints
+``pac_*.spef``      OpenSTA       read on ``pac.v`` without a message
+``pac.gds``         KLayout       one top cell ``pac`` with the abstract's outline, a label for every
+                                  pin and every pin shape also on the drawing datatype
+Both ``pac.lef``    ``diff``      identical but for the antenna areas (``make views`` only)
+==================  ============  ====================================================================
 
 7. Sign-off
 ===========
@@ -253,8 +325,11 @@ message from it fails the build. The logs are in ``build/pac/logs/``
 The project is signed off with the installed command ``signoff``, which is
 not part of the repository. Its configuration for the base revision is
 ``signoff/pac.toml``, which includes the locked targets in
-``signoff/pac.limits.toml``. The next stepping's ECO level will have its own
-configuration, ``signoff/pac_eco.toml``, including the same targets.
+``signoff/pac.limits.toml``. The ECO revision has its own configuration,
+``signoff/pac_eco.toml``, whose targets in ``signoff/pac_eco.limits.toml``
+are the base's with the limits of section 6.1, and whose frozen table starts
+from the routed base. Both include the feed points of section 4.2 from
+``signoff/pac.sources.toml``, which is written from the routed DEF.
 ``make signoff`` builds the netlist and the layout from a clean checkout to
 GDS and runs the command, then the project's own checks: the floorplan
 check, the layout checks, the four-state simulation and the equivalence
