@@ -285,6 +285,40 @@ L3 and L4 are serious, because each stopped the layout.
      - The scan ports are widened to fourteen, thirteen chains on ``clk``
        and one on ``reg_clk``.
      - ``scripts/check_floorplan.py`` (chain count)
+   * - L5
+     - The core was sized from the netlist with a placed growth of 1.24, but
+       the routed design, with its clock tree and hold buffers, was at 57.7%
+       by the plan's definition. The floorplan check passed it, because it
+       allowed 5 points either side and read the placed design.
+     - serious
+     - The core is sized from the growth measured up to the routed design
+       (1.32), and the floorplan check reads the routed design and allows
+       one point.
+     - ``make check-floorplan``, and its ``short_core`` case in
+       ``make test-check-floorplan``
+   * - L6
+     - Sign-off fed every met5 strap over its whole length, so the static
+       drop did not include the strap's own resistance between the chip's
+       joints at the west and east edges.
+     - serious
+     - The drop analysis is fed at the west and east end of every met5 strap
+       of both nets, from the routed layout (``signoff/pac.sources.toml``).
+     - sign-off ``ir``, and ``make check-power-sources``
+   * - L7
+     - Six mutants survived the testbench, four of them judged by reading
+       the RTL only.
+     - minor
+     - The testbench checks more of the timing and the gated clocks. The
+       design is unchanged.
+     - the mutant check (``make mutants``), runs record 04
+   * - L8
+     - The plan, the integration notes and the README gave about 85,000
+       cells and counted the ECO's 4% from 86,000. Five lanes, the largest
+       count that the specification accepts, place at about 70,000.
+     - minor
+     - The measured size is the planned one, and the ECO's share is counted
+       from the routed base's standard-cell instances.
+     - Hearst-PAC Design Plan, sections 1.3 and 6
 
 5. Checked without fault
 ========================

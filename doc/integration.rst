@@ -10,8 +10,8 @@ Hearst-PAC (block ``pac``) is one hard block in sky130hd, placed once per chip
 beside the delay-and-sum front end with its west edge facing it. It contains
 ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and about 70,000 placed
 cells, which hold five correlator lanes, the largest lane count that the
-specification accepts. The die is planned at about 1,789 x 2,675 um. Its core
-of about 1,769 x 2,653 um is sized from the growth of the cell area measured
+specification accepts. The die is planned at about 1,785 x 2,668 um. Its core
+of about 1,765 x 2,647 um is sized from the growth of the cell area measured
 from the netlist to the routed design, so that the routed design fills it to
 55% as the Hearst-PAC Design Plan defines utilization. The block routes its
 signals on met1 to met4 and uses met5 for supply straps only. Its abstract
@@ -48,7 +48,7 @@ South    ``test_mode``, ``scan_en``,                    test controller         
          ``scan_in[13:0]``, ``scan_out[13:0]``
 =======  =============================================  ============================  =====
 
-The north and south pins lie over the west strip, within 336 um of the
+The north and south pins lie over the west strip, within 349 um of the
 block's west edge. The block has fourteen scan chains. Chains 0 to 12 are
 clocked by ``clk`` and chain 13 by ``reg_clk``, and each holds at most 1,200
 flops.

@@ -539,17 +539,17 @@ on the west edge, the register port and frame start face the host and the
 sequencer at the north end of the west strip, and the test ports are at the
 south end. Pins are placed within the ranges below, measured along the edge
 from the die's south-west corner. The middle of the west edge is at
-y = 1,324.64 um for the die of section 4.1.
+y = 1,334.16 um for the die of section 4.1.
 
 =======  =====================================  =====  ========================  =====
 Edge     Ports                                  Count  Range (um)                Layer
 =======  =====================================  =====  ========================  =====
-West     ``s_axis_*``                           99     y 1,344.6 to 1,944.6      met3
-West     ``clk``                                1      y 1,324.6                 met3
-West     ``rst_n``                              1      y 1,284.6 to 1,314.6      met3
-West     ``corr_*``                             72     y 864.6 to 1,264.6        met3
-North    ``reg_*``, ``frame_start``             78     x 20.1 to 335.6           met2
-South    ``test_mode``, ``scan_en``,            30     x 20.1 to 335.6           met2
+West     ``s_axis_*``                           99     y 1,354.2 to 1,954.2      met3
+West     ``clk``                                1      y 1,334.2                 met3
+West     ``rst_n``                              1      y 1,294.2 to 1,324.2      met3
+West     ``corr_*``                             72     y 874.2 to 1,274.2        met3
+North    ``reg_*``, ``frame_start``             78     x 20.1 to 348.9           met2
+South    ``test_mode``, ``scan_en``,            30     x 20.1 to 348.9           met2
          ``scan_in``, ``scan_out``
 =======  =====================================  =====  ========================  =====
 
