@@ -1,9 +1,21 @@
 name,figure,value
-pac,cell_area_um2,867109
-pac,core_area_um2,4.59419e+06
-pac,die_area_um2,4.68584e+06
-pac,hold_slack_ns,0.087268
+pac,bench_idle_end_ns,156040
+pac,bench_idle_start_ns,153040
+pac,bench_lanes,5
+pac,bench_latency_cycles,2705
+pac,bench_line_interval_cycles,3476
+pac,cell_area_um2,857925
+pac,core_area_um2,4.67123e+06
+pac,die_area_um2,4.76364e+06
+pac,excepted_endpoints,1610
+pac,exceptions,14
+pac,hold_slack_ns,0.072225
+pac,latency_over_correlation_cycles,285
+pac,line_interval_over_correlation_cycles,1056
+pac,max_delays_ns,50
 pac,period_ns,10
-pac,power_mw,176.731
-pac,setup_slack_ns,0.524025
-pac,wire_length_um,3.78564e+06
+pac,power_mw,176.966
+pac,setup_slack_ns,0.602413
+pac,synth_cells,60022
+pac,timed_endpoints,62875
+pac,wire_length_um,3.88128e+06
