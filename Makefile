@@ -109,17 +109,32 @@ model:
 	@test -f model/pac_model.py || { echo "make: model/pac_model.py is missing" >&2; exit 1; }
 	python3 model/pac_model.py --self-test
 
-# The sign-off command first, then the project's own checks of what it does
-# not measure. Every one runs, and the target fails if any of them failed.
+# Both revisions: the base to GDS, then the next stepping's ECO on it. For
+# each, the whole sign-off run first, then the project's own checks of what
+# it does not measure, then the hand-off views of both. Every one runs, and
+# the target fails if any of them failed. `make release` adds the release
+# bars of the sign-off command.
 PROJECT_CHECKS := check-floorplan layout-checks fourstate equiv
+ECO_CONFIG     := signoff/$(TOP)_eco.toml
+SIGNOFF_FLAGS  ?=
 
-signoff: synth layout
+.PHONY: release
+signoff: synth layout eco
 	@failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || failed="$$failed signoff"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff:base"; \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff:eco"; \
+	for check in $(ECO_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
+	echo "make signoff: both revisions pass"
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 versions:
 	@$(TOOL_VERSIONS)
