@@ -170,12 +170,17 @@ ECO_CLOCK_TREE_CHECK = scripts/check_clock_tree.sh --def $(ECO_DEF) $(ECO_SPEF_A
 ECO_HOLD_AREA_CHECK  = python3 scripts/check_hold_area.py $(ECO_LEF_ARGS)
 ECO_GRID_CHECK       = python3 scripts/check_special_nets.py --base-def $(ECO_BASE_DEF)
 
-# The routed netlist of the ECO against the RTL, in the equivalence make
-# include's own folder for it.
+# The routed netlist of the ECO against the RTL. The Makefile names the RTL
+# reference only after this file, so a second make builds it.
 EQUIV_ECO_NETLIST := $(ECO_NETLIST)
 EQUIV_ECO_DIR     := $(ECO_DIR)/equiv
+
+.PHONY: eco-equiv-reference
+eco-equiv-reference:
+	@$(MAKE) --no-print-directory $(EQUIV_REF)
+
 equiv-eco: EQUIV_HINTS = $(ECO_BASE_DIR)/synth/stages
-equiv-eco: $(ECO_NETLIST) $(EQUIV_REF)
+equiv-eco: $(ECO_NETLIST) eco-equiv-reference
 
 ECO_CHECKS      := check-eco-clock-tree check-eco-hold-area check-eco-changes check-eco-power-grid equiv-eco
 ECO_CHECK_TESTS := test-check-eco-clock-tree test-check-eco-hold-area test-check-eco-changes \
@@ -225,7 +230,7 @@ test-check-eco-power-grid: $(ECO_DEF) $(ECO_BASE_DEF)
 EQUIV_ECO_DAMAGED := $(EQUIV_ECO_DIR)/netlists/$(TOP)_eco_damaged.v
 
 test-equiv-eco: EQUIV_HINTS = $(ECO_BASE_DIR)/synth/stages
-test-equiv-eco: $(ECO_NETLIST) $(EQUIV_REF)
+test-equiv-eco: $(ECO_NETLIST) eco-equiv-reference
 	@mkdir -p $(EQUIV_ECO_DIR)/netlists
 	@$(call equiv_ports_off,$(ECO_NETLIST),$(EQUIV_ECO_DIR)/netlists/$(TOP)_eco.v)
 	python3 tests/equiv_eco/damage_port_gate.py $(EQUIV_ECO_DIR)/netlists/$(TOP)_eco.v \
