@@ -230,6 +230,20 @@ The line interval with back-to-back lines and ``corr_ready`` high is at most
 beat of a line to the accepted last correction beat is at most
 ``48 ceil(252 / L) + 340`` cycles with ``corr_ready`` high.
 
+Within these limits the timing is exact. A line that is offered while a
+processed line is in correlation has its first beat accepted exactly
+``48 ceil(252 / L) + 5`` cycles after the last beat of the processed line,
+provided that the line before that has streamed its last correction beat by
+then and no clear is requested. Back-to-back lines therefore follow each
+other every ``1,024 + 48 ceil(252 / L) + 4`` cycles. With ``corr_ready`` high
+from the first beat of a line to its last correction beat, the latency is
+``48 ceil(252 / L) + 253 + L`` cycles for 2, 3 or 4 lanes. Five lanes do not
+divide the 252 estimates of a line, and the order in which the last two are
+taken depends on the lines processed since ``rst_n``. The latency is then
+``48 ceil(252 / L) + 255`` to ``48 ceil(252 / L) + 258`` cycles, and
+``48 ceil(252 / L) + 257`` cycles for the first line processed after
+``rst_n``.
+
 3. Register port
 ================
 
