@@ -74,6 +74,13 @@ module pac_tb;
   localparam int NO_LINE         = 255;
   localparam int PERIOD_BASE     = 1792;
 
+  // line timing in cycles beyond the correlation time 48 ceil(252 / L),
+  // the latencies indexed by the lane count
+  localparam int NEXT_FIRST_BEAT   = 5;
+  localparam int LATENCY_LOW   [6] = '{0, 0, 255, 256, 257, 255};
+  localparam int LATENCY_HIGH  [6] = '{0, 0, 255, 256, 257, 258};
+  localparam int LATENCY_FIRST [6] = '{0, 0, 255, 256, 257, 257};
+
   localparam logic [7:0] REG_ID        = 8'h00;
   localparam logic [7:0] REG_CONTROL   = 8'h04;
   localparam logic [7:0] REG_GAIN      = 8'h08;
@@ -155,6 +162,11 @@ module pac_tb;
   bit          line_finished    [MAX_LINES] = '{default: 1'b0};
   bit          update_seen      [MAX_LINES] = '{default: 1'b0};
   bit          done_seen        [MAX_LINES] = '{default: 1'b0};
+  longint      offer_cycle      [MAX_LINES] = '{default: 0};
+  longint      line_reset_cycle [MAX_LINES] = '{default: 0};
+  bit          first_after_reset[MAX_LINES] = '{default: 1'b0};
+  bit          ready_held_high  [MAX_LINES] = '{default: 1'b0};
+  bit          has_expected     [MAX_LINES] = '{default: 1'b0};
 
   logic [15:0] rx_table [32][64] = '{default: '{default: 16'h0}};
   bit          handshake_seen     = 1'b0;
@@ -172,6 +184,11 @@ module pac_tb;
   int          gen_bits = 0;
   int          gen_gate = 0;
   int          line_offsets [64] = '{default: 0};
+
+  longint      last_reset_cycle  = 0;
+  longint      last_ready_low    = 0;
+  int          beats_since_reset = 0;
+  longint      clear_writes [$];
 
   longint      clear_mark_tready = 0;
   int          clear_mark_first  = 0;
@@ -209,7 +226,8 @@ module pac_tb;
   //  queue_line(descriptor, index) queue the same line and return at once
   //  abort_lines()                 drop TVALID now and forget queued lines
   //  expect_fresh_line(d, sector)  push the 16 beats of descriptor d taken
-  //                                into a zero table row at default settings
+  //                                into a zero table row at default settings,
+  //                                as those of the next line queued
   //  fresh_rejects(d)              REJECTS increment of that line
   //  expect_flush()                forget every expected beat
   //  wait_cycles(n)                n clk cycles, returns on a falling edge
@@ -244,8 +262,14 @@ module pac_tb;
     end while (reg_ack !== level);
   endtask
 
+  function automatic void note_write(input logic [7:0] addr, input logic [31:0] data);
+    if (addr == REG_CONTROL && data[0])
+      clear_writes.push_back(cycle);
+  endfunction
+
   task automatic host_write(input logic [7:0] addr, input logic [31:0] data);
     @(negedge reg_clk);
+    note_write(addr, data);
     reg_write = 1'b1;
     reg_addr  = addr;
     reg_wdata = data;
@@ -296,9 +320,12 @@ module pac_tb;
     abort_request = 1'b0;
   endtask
 
+  // The beats belong to the next line queued.
   task automatic push_fresh(input int entry, input int sector);
     for (int m = 0; m < 16; m++)
-      expected.push_back({8'(NO_LINE), 2'b00, m == 15, 5'(sector), fresh[1 + 17 * entry + 1 + m]});
+      expected.push_back({8'(lines_sent < NO_LINE ? lines_sent : NO_LINE), 2'b00, m == 15, 5'(sector), fresh[1 + 17 * entry + 1 + m]});
+    if (lines_sent < MAX_LINES)
+      has_expected[lines_sent] = 1'b1;
   endtask
 
   function automatic int fresh_entry(input int descriptor);
@@ -327,7 +354,66 @@ module pac_tb;
     expected.delete();
   endtask
 
+  // Timing is judged only where nothing outside the line can move it. A
+  // latency needs corr_ready high from the line's first beat to its last
+  // correction beat. A first beat counts when its line waited behind a
+  // processed line, the line before that had streamed, and no clear was
+  // requested in between.
+  task automatic check_line_timing();
+    logic [31:0] id;
+    int          lanes, correlation, latency, follow, latencies, intervals;
+    bit          waiting;
+    lanes       = 0;
+    correlation = 0;
+    latencies   = 0;
+    intervals   = 0;
+    for (int line = 0; line < lines_sent && line < MAX_LINES; line++) begin
+      if (!done_seen[line])
+        continue;
+      if (correlation == 0) begin
+        host_read(REG_ID, id);
+        lanes = int'(id[3:0]);
+        if (lanes < 2 || lanes > 5) begin
+          bench_fail($sformatf("ID reports %0d lanes, outside 2 to 5", lanes));
+          return;
+        end
+        correlation = 48 * ((252 + lanes - 1) / lanes);
+      end
+
+      latency = int'(done_cycle[line] - last_beat_cycle[line]);
+      if (ready_held_high[line]) begin
+        latencies++;
+        if (first_after_reset[line] && latency != correlation + LATENCY_FIRST[lanes])
+          bench_fail($sformatf("line %0d, the first processed after rst_n: latency %0d cycles, expected %0d",
+                               line, latency, correlation + LATENCY_FIRST[lanes]));
+        else if (latency < correlation + LATENCY_LOW[lanes] || latency > correlation + LATENCY_HIGH[lanes])
+          bench_fail($sformatf("line %0d: latency %0d cycles, expected %0d to %0d", line, latency,
+                               correlation + LATENCY_LOW[lanes], correlation + LATENCY_HIGH[lanes]));
+      end
+
+      if (line + 1 >= lines_sent || line + 1 >= MAX_LINES || !line_started[line + 1]
+          || line_reset_cycle[line + 1] != line_reset_cycle[line])
+        continue;
+      waiting = offer_cycle[line + 1] <= last_beat_cycle[line] + correlation + NEXT_FIRST_BEAT;
+      if (line > 0 && has_expected[line - 1]
+          && !(done_seen[line - 1] && done_cycle[line - 1] < last_beat_cycle[line]))
+        waiting = 1'b0;
+      foreach (clear_writes[i])
+        if (clear_writes[i] >= first_beat_cycle[line] && clear_writes[i] <= first_beat_cycle[line + 1])
+          waiting = 1'b0;
+      if (waiting) begin
+        intervals++;
+        follow = int'(first_beat_cycle[line + 1] - last_beat_cycle[line]);
+        if (follow != correlation + NEXT_FIRST_BEAT)
+          bench_fail($sformatf("line %0d: first beat %0d cycles after the last beat of line %0d, expected %0d",
+                               line + 1, follow, line, correlation + NEXT_FIRST_BEAT));
+      end
+    end
+    $display("line timing: %0d latencies and %0d intervals judged", latencies, intervals);
+  endtask
+
   task automatic bench_finish();
+    check_line_timing();
     if (expected.size() != 0)
       bench_fail($sformatf("%0d correction beats never arrived", expected.size()));
     if (lines_done != lines_sent && !abort_request)
@@ -434,6 +520,8 @@ module pac_tb;
       s_axis_tdata  = make_beat(job.descriptor, beat);
       s_axis_tlast  = beat == job.last_beat;
       s_axis_tvalid = 1'b1;
+      if (beat == 0)
+        offer_cycle[job.index] = cycle + 1;
       frame_same_pending = job.frame_same && beat == 0;
       forever begin
         // frame_start rises a quarter cycle after the beat, once s_axis_tready is settled
@@ -527,6 +615,12 @@ module pac_tb;
     cycle++;
     judged = checks_enabled && reset_at === 1'b1 && rst_n === 1'b1;
     handshake_seen = tvalid_at === 1'b1 && tready_at === 1'b1 && rst_n === 1'b1;
+    if (reset_at !== 1'b1 || rst_n !== 1'b1) begin
+      last_reset_cycle  = cycle;
+      beats_since_reset = 0;
+    end
+    if (judged && cready_at !== 1'b1)
+      last_ready_low = cycle;
 
     // sample stream
     if (judged) begin
@@ -543,12 +637,14 @@ module pac_tb;
       line = current_line;
       if (beats_accepted[line] == 0) begin
         first_beat_cycle[line] = cycle;
+        line_reset_cycle[line] = last_reset_cycle;
         line_started[line] = 1'b1;
         first_beats++;
       end
       beats_accepted[line]++;
       if (tlast_at) begin
         last_beat_cycle[line] = cycle;
+        first_after_reset[line] = beats_since_reset == 0;
         lines_done++;
       end
     end
@@ -574,10 +670,12 @@ module pac_tb;
           for (int j = 0; j < 4; j++)
             rx_table[csector_at][4 * corr_beat_count + j] = cdata_at[16 * j +: 16];
           corr_beat_count = (corr_beat_count + 1) % 16;
+          beats_since_reset++;
           line = int'(head[79:72]);
           if (head[69] && line != NO_LINE) begin
             done_seen[line] = 1'b1;
             done_cycle[line] = cycle;
+            ready_held_high[line] = last_ready_low < first_beat_cycle[line];
           end
         end
       end
@@ -811,8 +909,11 @@ module pac_tb;
     $readmemh({base, "_expect.hex"}, expect_file);
     if (script[0] == '1 || expect_file[0] >= 4096)
       return 1'b0;
-    for (int i = 1; i <= int'(expect_file[0]); i++)
+    for (int i = 1; i <= int'(expect_file[0]); i++) begin
       expected.push_back(expect_file[i]);
+      if (int'(expect_file[i][79:72]) < MAX_LINES)
+        has_expected[int'(expect_file[i][79:72])] = 1'b1;
+    end
     return 1'b1;
   endfunction
 

@@ -23,6 +23,7 @@
   localparam int  ERROR_LIMIT    = 20;
   localparam int  RACE_POINTS    = 24;
   localparam int  RACE_READ_LAG  = 2;
+  localparam int  SCAN_RESET     = 985;
 
   // ------------------------------------------------------------------------
   //  Port and reset checks of every run
@@ -129,6 +130,8 @@
   // ------------------------------------------------------------------------
 
   task automatic port_raise(input logic write, input logic [7:0] addr, input logic [31:0] data);
+    if (write)
+      note_write(addr, data);
     reg_write = write;
     reg_addr  = addr;
     reg_wdata = write ? data : 32'h0;
@@ -286,7 +289,7 @@
     bench_fail($sformatf("line %0d did not reach beat %0d", index, beats));
   endtask
 
-  // fresh-table beats carry no line index, so their end is an empty queue
+  // the end of fresh-table beats is an empty queue
   task automatic wait_corrections(input int left);
     for (int count = 0; count < LINE_LIMIT; count++) begin
       if (expected.size() <= left)
@@ -906,6 +909,34 @@
     port_check(REG_REJECTS, 32'(fresh_rejects(3)), '1, "line after both resets");
   endtask
 
+  // rst_n in the middle of a correlation, SCAN_RESET cycles after the last
+  // beat, which falls while the peak pickers scan the sums of slot 19
+  task automatic resets_core_in_correlation();
+    int index;
+
+    pulse_frame_start();
+    expect_fresh_line(0, 0);
+    queue_line(0, index);
+    wait_line(index);
+    while (cycle < last_beat_cycle[index] + SCAN_RESET)
+      @(negedge clk);
+    rst_n = 1'b0;
+    drop_expected();
+    #(reset_min_ns());
+    rst_n = 1'b1;
+    while (release_cycles < CLEAR_SETTLE)
+      @(negedge clk);
+    check_reset_values("rst_n during a correlation");
+
+    // no corrections of the lost line, then a line into the cleared table
+    pulse_frame_start();
+    expect_fresh_line(1, 0);
+    queue_line(1, index);
+    wait_corrections(0);
+    port_check(REG_LINES,   32'h0000_0001, '1, "line after rst_n during a correlation");
+    port_check(REG_REJECTS, 32'(fresh_rejects(1)), '1, "line after rst_n during a correlation");
+  endtask
+
   // Random register writes, reads, frame starts, CLEAR writes and short
   // lines, then both resets in the given order with a read in flight.
   task automatic resets_random_state(input int order, input int operations);
@@ -1024,6 +1055,8 @@
     resets_core_mid_frame();
     give_up_check();
     resets_both_in_update();
+    give_up_check();
+    resets_core_in_correlation();
     give_up_check();
     for (int round = 0; round < 6; round++)
       resets_random_state(round % 3, 40);
