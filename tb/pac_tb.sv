@@ -988,4 +988,12 @@ module pac_tb;
 
   `include "pac_tb_resets.svh"
 
+  // ------------------------------------------------------------------------
+  //  Clock gate and busy rules, RTL only
+  // ------------------------------------------------------------------------
+
+`ifdef PAC_TB_GATES
+  `include "pac_tb_gates.svh"
+`endif
+
 endmodule
