@@ -307,8 +307,7 @@ unset_dont_touch [get_nets *]
 # Changes
 # ----------------------------------------------------------------------------
 
-set table [open $changes w]
-puts $table "# class\tinstance\tbase master\tmaster\tbase place\tplace\tfix"
+set rows {}
 array set count {added 0 resized 0 moved 0}
 set touched {}
 foreach inst [$block getInsts] {
@@ -331,7 +330,7 @@ foreach inst [$block getInsts] {
         set old_master [expr {$class eq "added" ? "-" : $base_master($name)}]
         set old_place  [expr {$class eq "added" ? "-" : $base_place($name)}]
         set fix [expr {[info exists fix_of($name)] ? $fix_of($name) : "legalization"}]
-        puts $table [join [list $class $name $old_master $master $old_place $place $fix] \t]
+        lappend rows [join [list $class $name $old_master $master $old_place $place $fix] \t]
     }
     if {[llength $classes] > 0} {
         foreach iterm [$inst getITerms] {
@@ -342,7 +341,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-close $table
 puts "eco: $count(added) cells added, $count(resized) resized, $count(moved) moved, $clock_resized of them clock cells"
 
 # ----------------------------------------------------------------------------
@@ -363,3 +361,9 @@ puts "eco: [llength $touched] nets touched by the changes are routed again"
 
 report_state after
 write_db $stage_db
+
+# The table is written after the database, so that make finds it newer.
+set table [open $changes w]
+puts $table "# class\tinstance\tbase master\tmaster\tbase place\tplace\tfix"
+puts $table [join $rows \n]
+close $table
