@@ -31,6 +31,14 @@ filler_placement $fill_cells
 connect_supplies
 check_placement -verbose
 
+set fill 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} {
+        incr fill
+    }
+}
+puts "eco: $fill fill cells placed, supplies connected"
+
 # ----------------------------------------------------------------------------
 # Hand-off files
 # ----------------------------------------------------------------------------
