@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 }
 
 # The router takes the base's settings. Wired nets keep their wires, and
-# the new guides lead the nets that lost theirs.
+# the nets that lost theirs follow their new guides.
 file mkdir $reports
 lassign [split $signal_layers -] bottom_layer top_layer
 set route_args [list \
