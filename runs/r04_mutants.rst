@@ -59,3 +59,100 @@ listed as weaknesses of the testbench:
 - a peak picker's busy term and a never-reset valid flag, which keep a clock
   gate open longer or for two edges after reset,
 - a load condition of the fit's low S0 half, which reloads the same value.
+
+4. Survivors answered
+=====================
+
+Each of the six survivors was applied to a scratch copy of the RTL, and the
+eleven runs were repeated with every port value and every rising edge of the
+eleven gated clocks written to a trace. Only the residual hand-over and the
+peak picker's busy term moved a port, both by the timing of the correction
+stream alone. The crossbar gate's enable changed the gated clocks and no
+port. The other three changed neither.
+
+The latency had been checked only against its limit, and it is not one
+figure: with five lanes it is 2,703 to 2,706 cycles, because the last two
+estimates of a line are taken in a round-robin order that depends on the
+lines before. The first line processed after ``rst_n`` always takes 2,705
+cycles, and a waiting line's first beat always follows a processed line's
+last beat by 2,453 cycles. These figures now stand in the Hearst-PAC
+Interface Specification, section 2.7, as formulas in ``L``, and were
+confirmed for 2, 3 and 4 lanes in a scratch copy of the testbench. The
+testbench got the following checks:
+
+- the latency of every line with ``corr_ready`` high from its first beat to
+  its last correction beat, exactly for the first line after ``rst_n`` and
+  within the stated range for the others (51 lines over the eleven runs),
+- the first beat of every line that waited behind a processed line
+  (33 lines),
+- a core reset in the middle of a correlation, while the peak pickers scan,
+  with the next line into the cleared table (run ``resets``),
+- the clock gate and busy rules of the internal contract in
+  ``tb/pac_tb_gates.svh``: each gated clock runs in every cycle in which its
+  unit holds work, stops within three cycles once the ports are quiet, and
+  every busy flag reads 0 while ``rst_n`` is low.
+
+The gate rules name nets inside the RTL, which the netlists and the mutant
+tool's flattened design do not have. They are read only with
+``PAC_TB_GATES`` defined, which the sign-off bench leaves out (it still
+reports 0 places where the bench reaches inside the design), and
+``tb/gate_rules.sh`` runs all eleven runs with them. ``tb/gate_rules.sh
+--bad`` passes only if a copy of the RTL without ``capture_wake`` in the
+crossbar gate's enable fails.
+
+The verdicts are given below. Traces were compared over the eleven runs from
+four starts each (all ones, and random with seeds 1 to 3).
+
+======  ==============================  ==============================  =====================================
+Mutant  Change                          Verdict                         Shown by
+======  ==============================  ==============================  =====================================
+10      ``capture_wake`` left out of    gated clocks only, caught by    2 to 9,586 fewer edges of
+        the crossbar and window bank    the gate rules                  ``gclk_xbar`` and ``gclk_wbank`` per
+        gate enable                                                     run, port traces equal
+17      residual hand-over a cycle      caught in sign-off              first-line latency 2,726 cycles
+        late                                                            against 2,705, in 9 runs
+22      lane 1 lag phase select with    no change at ports or gated     port and gate traces equal
+        the run flag stuck at 1                                         in 44 runs
+91      peak picker 2 busy with         caught in sign-off and by the   first-line latency 2,704 or 2,706
+        ``value_valid`` inverted                                        against 2,705, ``gclk_lane[2]``
+                                        gate rules                      running 4 cycles into idle
+95      fit's low S0 half loaded on     no change at ports or gated     port and gate traces equal
+        every cycle but the resolve     clocks                          in 44 runs
+106     peak picker 0 ``value_valid``   no change at ports or gated     traces equal in 44 runs,
+        without reset                   clocks, caught by the gate      ``peak_busy[0]`` high with
+                                        rules                           ``rst_n`` low in run ``resets``
+======  ==============================  ==============================  =====================================
+
+Mutant 22 loads lane 1's crossbar words while the scheduler is idle and on
+the launch edge, and every word loaded then is replaced in the first slot
+before the lane shifts it in. Mutant 95 reloads the low half of S0 from the
+carry-save pair after its last update, so the value taken on the resolve
+step is the same. The flag of mutant 106 is cleared by the first clock edge
+under reset, because every gate is open while the core is in reset.
+
+The mutant run of the sign-off configuration drew the same 50 mutants and
+printed the notes below. The gate-level simulation check still passes on the
+synthesized and the routed netlist, from all four starts.
+
+.. code-block:: text
+
+   PASS  mutants      3 of 3 items passed, 363 s
+   note: survivor 10 (all): rtl/pac.v:203: u_ctrl.capture_wake stuck at 0
+   note: survivor 22 (all): rtl/pac_sched.v:243: u_sched.run stuck at 1
+   note: survivor 95 (control): rtl/pac_aperture.v:633: u_aperture.fit_resolve inverted
+   note: survivor 106 (control): rtl/pac_peak.v:39: g_lane[0].u_peak.value_valid is never reset
+
+The scores of the two draws are given below.
+
+=========  ===============  =================  ===============================
+Commit     All modules      Control logic      Change
+=========  ===============  =================  ===============================
+1056973    27 of 30         17 of 20           same draw, section 2
+fb46ee6    28 of 30         18 of 20           exact line timing, reset in a
+                                               correlation, gate rules
+=========  ===============  =================  ===============================
+
+The gate rules do not count in that score, because the mutant tool runs the
+bench on its flattened design, so mutants 10 and 106 stay survivors there.
+Mutants 22 and 95 were shown unchanged by simulation only, not by a proof.
+The eleven runs of the sign-off bench take 4.3 s of wall time together.
