@@ -32,7 +32,7 @@ ECO_MODES       := func shift
 ECO_CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ECO_COMMON      := eco/common.tcl $(FLOW_COMMON)
 
-ECO_ODB         := $(ECO_DIR)/3_finish.odb
+ECO_ODB         := $(ECO_DIR)/6_finish.odb
 ECO_FINAL_DIR   := $(ECO_DIR)/final
 ECO_DEF         := $(ECO_FINAL_DIR)/$(TOP)_eco.def
 ECO_NETLIST     := $(ECO_FINAL_DIR)/$(TOP)_eco.v
@@ -41,6 +41,9 @@ ECO_GDS         := $(ECO_FINAL_DIR)/$(TOP)_eco.gds
 ECO_REPORTS     := $(ECO_DIR)/reports
 ECO_LOGS        := $(ECO_DIR)/logs
 ECO_FIXES       := $(ECO_REPORTS)/repair_changes.tsv
+ECO_FIXES_1     := $(ECO_REPORTS)/repair_changes_1.tsv
+ECO_FIXES_2     := $(ECO_REPORTS)/repair_changes_2.tsv
+ECO_ROUND1_DIR  := $(ECO_DIR)/round1
 ECO_CHANGES     := $(ECO_REPORTS)/changes.rpt
 ECO_SUMMARY     := $(ECO_REPORTS)/summary.rpt
 
@@ -71,9 +74,12 @@ endef
 # ----------------------------------------------------------------------------
 
 # Each corner is extracted from the routed database, and each mode and
-# corner is timed in a session of its own.
+# corner is timed in a session of its own. The first round's result is
+# surveyed as well, for the second round.
 ECO_DB_before   := $(ECO_BASE)
+ECO_DB_round1   := $(ECO_DIR)/3_finish.odb
 ECO_DB_after    := $(ECO_ODB)
+ECO_SIDES       := before round1 after
 
 define eco_side
 $(ECO_DIR)/$(1)/parasitics/%.spef: $(2) eco/extract.tcl $(ECO_COMMON)
@@ -91,37 +97,56 @@ $(ECO_DIR)/$(1)/survey/$(3)_$(4).tsv: $(2) $(ECO_DIR)/$(1)/parasitics/$(4).spef 
 	    ECO_SDC=constraints/pac_eco_$(3).sdc ECO_MODE=$(3) ECO_CORNER=$(4) ECO_OUT=$$@)
 endef
 
-$(foreach side,before after,$(eval $(call eco_side,$(side),$(ECO_DB_$(side)))))
-$(foreach side,before after,$(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS), \
+$(foreach side,$(ECO_SIDES),$(eval $(call eco_side,$(side),$(ECO_DB_$(side)))))
+$(foreach side,$(ECO_SIDES),$(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS), \
     $(eval $(call eco_survey,$(side),$(ECO_DB_$(side)),$(mode),$(corner))))))
 
-.PRECIOUS: $(ECO_DIR)/before/parasitics/%.spef $(ECO_DIR)/after/parasitics/%.spef
+.PRECIOUS: $(foreach side,$(ECO_SIDES),$(ECO_DIR)/$(side)/parasitics/%.spef)
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
-$(ECO_DIR)/1_repair.odb: $(ECO_BASE) $(ECO_DIR)/before/survey.tsv \
-        $(ECO_DIR)/before/parasitics/ss_100C_1v60.spef $(ECO_DIR)/before/parasitics/ff_n40C_1v95.spef \
-        $(ECO_SDCS) $(ECO_SRAM_LIB) eco/1_repair.tcl $(ECO_COMMON)
-	@mkdir -p $(ECO_REPORTS)
-	$(call eco_run,1_repair,1_repair,ECO_BASE=$(ECO_BASE) ECO_STAGE_DB=$@ ECO_CHANGES=$(ECO_FIXES) \
-	    ECO_MISSES=$(ECO_DIR)/before/survey.tsv \
-	    ECO_SPEF_SLOW=$(ECO_DIR)/before/parasitics/ss_100C_1v60.spef \
-	    ECO_SPEF_FAST=$(ECO_DIR)/before/parasitics/ff_n40C_1v95.spef \
-	    ECO_SDC_FUNC=$(ECO_SDC_FUNC) ECO_SDC_SHIFT=$(ECO_SDC_SHIFT))
+# Two rounds of repair, route and finish. The router also lays again some
+# nets that the repair did not touch, and in the first trial one of them came
+# out at 1.001 ns in sign-off. The second round repairs every pin that the
+# survey of the first round's layout finds over 95% of the limit.
 
-$(ECO_FIXES): $(ECO_DIR)/1_repair.odb ;
+# $(call eco_round,ROUND,START,SURVEY_SIDE,REPAIR,ROUTE,FINISH,FIXES,DEF,NETLIST,NETLIST_PG)
+define eco_round
+$(4): $(2) $$(ECO_DIR)/$(3)/survey.tsv \
+        $$(ECO_DIR)/$(3)/parasitics/ss_100C_1v60.spef $$(ECO_DIR)/$(3)/parasitics/ff_n40C_1v95.spef \
+        $$(ECO_SDCS) $$(ECO_SRAM_LIB) eco/1_repair.tcl $$(ECO_COMMON)
+	@mkdir -p $$(ECO_REPORTS)
+	$$(call eco_run,1_repair,$(1)_repair,ECO_BASE=$(2) ECO_STAGE_DB=$$@ ECO_CHANGES=$(7) \
+	    ECO_MISSES=$$(ECO_DIR)/$(3)/survey.tsv \
+	    ECO_SPEF_SLOW=$$(ECO_DIR)/$(3)/parasitics/ss_100C_1v60.spef \
+	    ECO_SPEF_FAST=$$(ECO_DIR)/$(3)/parasitics/ff_n40C_1v95.spef \
+	    ECO_SDC_FUNC=$$(ECO_SDC_FUNC) ECO_SDC_SHIFT=$$(ECO_SDC_SHIFT))
 
-$(ECO_DIR)/2_route.odb: $(ECO_DIR)/1_repair.odb eco/2_route.tcl $(ECO_COMMON)
-	$(call eco_run,2_route,2_route,ECO_STAGE_IN=$< ECO_STAGE_DB=$@ ECO_REPORTS=$(ECO_REPORTS))
+$(7): $(4) ;
 
-$(ECO_ODB): $(ECO_DIR)/2_route.odb eco/3_finish.tcl $(ECO_COMMON)
-	@mkdir -p $(ECO_FINAL_DIR)
-	$(call eco_run,3_finish,3_finish,ECO_STAGE_IN=$< ECO_STAGE_DB=$@ ECO_DEF=$(ECO_DEF) \
-	    ECO_NETLIST=$(ECO_NETLIST) ECO_NETLIST_PG=$(ECO_NETLIST_PG))
+$(5): $(4) eco/2_route.tcl $$(ECO_COMMON)
+	$$(call eco_run,2_route,$(1)_route,ECO_STAGE_IN=$$< ECO_STAGE_DB=$$@ ECO_REPORTS=$$(ECO_REPORTS))
 
-$(ECO_DEF) $(ECO_NETLIST) $(ECO_NETLIST_PG): $(ECO_ODB) ;
+$(6): $(5) eco/3_finish.tcl $$(ECO_COMMON)
+	@mkdir -p $$(dir $(8))
+	$$(call eco_run,3_finish,$(1)_finish,ECO_STAGE_IN=$$< ECO_STAGE_DB=$$@ ECO_DEF=$(8) \
+	    ECO_NETLIST=$(9) ECO_NETLIST_PG=$(10))
+
+$(8) $(9) $(10): $(6) ;
+endef
+
+ECO_R1_DEF      := $(ECO_ROUND1_DIR)/$(TOP)_eco.def
+ECO_R1_NETLIST  := $(ECO_ROUND1_DIR)/$(TOP)_eco.v
+ECO_R1_PG       := $(ECO_ROUND1_DIR)/$(TOP)_eco_pg.v
+
+$(eval $(call eco_round,round1,$(ECO_BASE),before,$(ECO_DIR)/1_repair.odb,$(ECO_DIR)/2_route.odb,$(ECO_DIR)/3_finish.odb,$(ECO_FIXES_1),$(ECO_R1_DEF),$(ECO_R1_NETLIST),$(ECO_R1_PG)))
+$(eval $(call eco_round,round2,$(ECO_DIR)/3_finish.odb,round1,$(ECO_DIR)/4_repair.odb,$(ECO_DIR)/5_route.odb,$(ECO_ODB),$(ECO_FIXES_2),$(ECO_DEF),$(ECO_NETLIST),$(ECO_NETLIST_PG)))
+
+# The fixes of both rounds, for the summary.
+$(ECO_FIXES): $(ECO_FIXES_1) $(ECO_FIXES_2)
+	cat $^ > $@
 
 # The GDS merge of the base, with the ECO's DEF and SRAM view.
 $(ECO_GDS): $(ECO_DEF) $(ECO_SRAM_LEF) $(FLOW_DIR)/9_gds.py
