@@ -9,6 +9,7 @@
 SYNTH          := gatesyn
 PNR            := laypnr -no_init -no_splash -exit
 SIM            := poppy sim
+SIM_BUILD      := poppy verilate
 EQUIV          := eqcheck
 
 SYNTH_THREADS  ?= 8
