@@ -114,11 +114,21 @@ model:
 # it does not measure, then the hand-off views of both. Every one runs, and
 # the target fails if any of them failed. `make release` adds the release
 # bars of the sign-off command.
-PROJECT_CHECKS := check-floorplan layout-checks fourstate equiv
+PROJECT_CHECKS := check-floorplan layout-checks fourstate equiv gate-rules
 ECO_CONFIG     := signoff/$(TOP)_eco.toml
 SIGNOFF_FLAGS  ?=
 
-.PHONY: release
+# The clock gate and busy rules of the RTL, read by the testbench from inside
+# the design. A copy whose crossbar gate ignores capture_wake must fail them.
+GATE_RULES     = tb/gate_rules.sh --build "$(SIM_BUILD)" --jobs $(SIGNOFF_CORES)
+
+.PHONY: release gate-rules test-gate-rules
+gate-rules:
+	$(GATE_RULES) --out build/gate_rules
+
+test-gate-rules:
+	$(GATE_RULES) --bad --out build/gate_rules_bad
+
 signoff: synth layout eco
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff:base"; \

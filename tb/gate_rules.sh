@@ -10,15 +10,21 @@ rtl_dir=rtl
 out=build/gate_rules
 jobs=4
 bad=0
+build=""
 while [ $# -gt 0 ]; do
     case "$1" in
-        --bad)  bad=1; shift ;;
-        --rtl)  rtl_dir="$2"; shift 2 ;;
-        --out)  out="$2"; shift 2 ;;
-        --jobs) jobs="$2"; shift 2 ;;
-        *)      echo "usage: tb/gate_rules.sh [--bad] [--rtl DIR] [--out DIR] [--jobs N]" >&2; exit 2 ;;
+        --bad)   bad=1; shift ;;
+        --rtl)   rtl_dir="$2"; shift 2 ;;
+        --out)   out="$2"; shift 2 ;;
+        --jobs)  jobs="$2"; shift 2 ;;
+        --build) build="$2"; shift 2 ;;
+        *)       echo "usage: tb/gate_rules.sh --build COMMAND [--bad] [--rtl DIR] [--out DIR] [--jobs N]" >&2; exit 2 ;;
     esac
 done
+
+# The simulator's compile command, which takes Verilator's options.
+[ -n "$build" ] || { echo "gate_rules: FAIL, no --build command given" >&2; exit 1; }
+read -r -a build_command <<< "$build"
 
 kit="${PDK_ROOT:-/opt/pdk}/${PDK:-sky130A}/libs.ref"
 models=("$kit/sky130_fd_sc_hd/verilog/primitives.v"
@@ -27,7 +33,8 @@ models=("$kit/sky130_fd_sc_hd/verilog/primitives.v"
 for model in "${models[@]}"; do
     [ -f "$model" ] || { echo "gate_rules: FAIL, $model is missing" >&2; exit 1; }
 done
-command -v verilator >/dev/null || { echo "gate_rules: FAIL, no verilator" >&2; exit 1; }
+command -v "${build_command[0]}" >/dev/null \
+    || { echo "gate_rules: FAIL, ${build_command[0]} is not installed" >&2; exit 1; }
 
 # With --bad, a copy of rtl/ whose crossbar gate ignores capture_wake must
 # fail on gclk_xbar.
@@ -59,7 +66,7 @@ libraries=()
 for model in "${models[@]}"; do
     libraries+=(-v "$model")
 done
-if ! verilator --binary --timing --timescale 1ns/1ps -j "$jobs" \
+if ! "${build_command[@]}" --binary --timing --timescale 1ns/1ps -j "$jobs" \
         -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
         -DFUNCTIONAL -DUNIT_DELAY= -DPAC_TB_GATES --x-initial unique --x-assign unique \
         --Mdir "$out/obj" --top-module pac_tb -o bench -Itb -I"$rtl_dir" \
