@@ -308,9 +308,13 @@ L3 and L4 are serious, because each stopped the layout.
      - Six mutants survived the testbench, four of them judged by reading
        the RTL only.
      - minor
-     - The testbench checks more of the timing and the gated clocks. The
-       design is unchanged.
-     - the mutant check (``make mutants``), runs record 04
+     - The testbench checks every line's latency and interval exactly
+       against the Interface Specification, section 2.7, and resets the
+       core during a correlation. The clock gate and busy rules are checked
+       from inside the RTL. Two of the survivors change no port and no gated
+       clock edge in any run. The design is unchanged.
+     - the mutant check (``make mutants``, 28 of 30 and 18 of 20),
+       ``make gate-rules``, runs record 04
    * - L8
      - The plan, the integration notes and the README gave about 85,000
        cells and counted the ECO's 4% from 86,000. Five lanes, the largest
