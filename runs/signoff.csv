@@ -19,3 +19,23 @@ pac,setup_slack_ns,0.602413
 pac,synth_cells,60022
 pac,timed_endpoints,62875
 pac,wire_length_um,3.88128e+06
+pac_eco,bench_idle_end_ns,156040
+pac_eco,bench_idle_start_ns,153040
+pac_eco,bench_lanes,5
+pac_eco,bench_latency_cycles,2705
+pac_eco,bench_line_interval_cycles,3476
+pac_eco,cell_area_um2,858731
+pac_eco,core_area_um2,4.67123e+06
+pac_eco,die_area_um2,4.76364e+06
+pac_eco,excepted_endpoints,1610
+pac_eco,exceptions,14
+pac_eco,hold_slack_ns,0.048988
+pac_eco,latency_over_correlation_cycles,285
+pac_eco,line_interval_over_correlation_cycles,1056
+pac_eco,max_delays_ns,50
+pac_eco,period_ns,10
+pac_eco,power_mw,177.014
+pac_eco,setup_slack_ns,0.606303
+pac_eco,synth_cells,60022
+pac_eco,timed_endpoints,62875
+pac_eco,wire_length_um,3.87826e+06
