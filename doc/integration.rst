@@ -191,7 +191,7 @@ Set       Stepping          Database                        Constraints         
 ========  ================  ==============================  ======================================  ========================
 Base      current           ``build/pac/8_finish.odb``      ``constraints/pac_func.sdc``,           ``build/pac/views/``
                                                             ``constraints/pac_shift.sdc``
-ECO       next              ``build/pac/eco/3_finish.odb``  ``constraints/pac_eco_func.sdc``,       ``build/pac/eco/views/``
+ECO       next              ``build/pac/eco/6_finish.odb``  ``constraints/pac_eco_func.sdc``,       ``build/pac/eco/views/``
                                                             ``constraints/pac_eco_shift.sdc``
 ========  ================  ==============================  ======================================  ========================
 
