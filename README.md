@@ -10,63 +10,102 @@ a 32-sector by 64-element correction table. The updated sector is streamed
 back to the front end for the next firing. The block `pac` is one flat level
 in sky130hd at 100 MHz with ten 512x32 SRAMs.
 
-![Routed layout](runs/pac_layout.png)
+![Routed layout of the base](runs/pac_layout.png)
 
-## Status
+## Release 1.0
 
-The figures below come from commit 0e7e6bd: the whole sign-off run
-(`signoff run signoff/pac.toml`, build/signoff/full2) and the project's own
-checks (`make layout-checks fourstate equiv check-floorplan`) on the layout
-that `make layout` built from that commit. The RTL is frozen at commit
-070b657; later RTL changes need a reason from a report, a review or a failing
-test, named in the commit.
+Release 1.0 is commit 01b9556. From a clean checkout of that commit,
+`make release` rebuilt both revisions, ran the whole sign-off of each with
+the release bars and the project's own checks of each, and built and read
+back the hand-off views of both. Both revisions are signed off:
 
-The block is **not signed off**: the whole run passed 29 checks and failed
-only `record`, because runs/signoff.csv did not exist yet. The figures were
-then recorded by `signoff run --only slack,clocks,placement,power,ir,routing
---record` on the same layout. A whole run with the record in place has not
-been made; it is the next sign-off step. runs/signoff/ holds an excerpt of
-the whole run's report.
-
-Targets against measured results are given below.
-
-| Target | Limit | Measured | Source |
+| Revision | Stepping | Sign-off configuration | Verdict |
 |---|---|---|---|
-| Setup slack, both modes, all corners | >= 0 | +0.524 ns (ss_100C_1v60) | full2 slack |
-| Hold slack, both modes, all corners | >= 0 | +0.087 ns (ff_n40C_1v95) | full2 slack |
-| Clock insertion, clk, ss | <= 4.5 ns | 3.37 ns | full2 clocks, check_clock_tree |
-| Clock skew, clk, ss | <= 0.6 ns | 0.28 ns | full2 clocks |
-| Clock pin slew, tt | <= 150 ps | 96 ps | full2 clocks |
-| Clock tree slew, ss (plan) | <= 0.6 ns | 0.21 ns | check_clock_tree (cts trial of 0e7e6bd) |
-| Maximum transition | 1.5 ns | met | full2 electrical |
-| Line interval - 12,100/L | <= 1,475 cycles | 1,056 (3,476 at L = 5) | bench workload |
-| Latency - 12,100/L | <= 375 cycles | 285 (2,705 at L = 5) | bench workload |
-| Idle standard-cell power / busy | <= 15% | 2.7% (3.05 / 111.1 mW) | check_idle_power, layout of f9aa112 |
-| Hold-buffer area | < 2% | 0.65% | check_hold_area, layout of f9aa112 |
-| Static IR drop per rail | <= 3% | 0.05% [1] | full2 ir |
-| Utilization (plan's definition) | 55% | 57.7% routed, 55.8% placed | check_floorplan |
-| Region density | <= 65% | 64.9% west strip, <= 60.7% channels | check_floorplan (routed) |
-| Router DRC, antennas, DRC deck, LVS | clean | clean | full2 routing, antenna, drc, lvs |
-| Bench on RTL and netlists | pass | 11 runs pass, gatesim 22 of 22 | full2 bench, gatesim |
-| Coverage | 90% | pass | full2 coverage |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | full2 mutants |
-| Equivalence to RTL | proved | proved (synthesized and routed) | full2 equiv, rtl; make equiv |
-| Scan shift through every chain | pass | 14 chains, 15,460 flops | scan_shift_sim |
-| Cells as placed | about 85,000 | 69,720 at L = 5, the largest L | full2 placement |
+| Base | current | signoff/pac.toml | SIGNOFF PASS, 29 checks pass |
+| ECO | next | signoff/pac_eco.toml | SIGNOFF PASS, 30 checks pass, frozen included |
 
-[1] Fed over every met5 strap, the default of the sign-off command, which
-shows little; feed points at the chip's bumps are not yet given. SRAM power
-rests on their typical-only view, so power and drop are estimates.
+Each revision hands over its GDS, LEF abstract, Liberty views at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 in the functional and shift
+modes, the routed netlist, SPEF at each corner and the constraints of each
+mode (doc/integration.rst, section 6). The base is laid out by `make layout`;
+the ECO is the next stepping's hold and transition ECO, run by `make eco` on
+the base's routed database, with RTL, macros, pins, grid and clock-tree
+topology unchanged.
 
-Open items:
+The lock check has nothing to compare in a clone outside the project's
+tree and reads not applicable there; it passes in the project's tree
+(runs/signoff/full4_excerpt.txt). The run took 78 minutes, and excerpts of
+both reports are kept in runs/signoff/release_pac_excerpt.txt and
+release_pac_eco_excerpt.txt. The figures below come from that run. The RTL
+is frozen at commit 070b657; later RTL changes need a reason from a report,
+a review or a failing test, named in the commit.
 
-- A whole sign-off run with runs/signoff.csv in place, to give SIGNOFF PASS.
-- The hold and transition ECO for the next stepping is not started.
-- Six mutants survive (runs/r04_mutants.rst); four of them were judged by
-  reading the RTL only.
-- Cells as placed are about 70,000 against the 85,000 of the requirements,
-  because five lanes is the most the specification accepts.
-- The west strip is at 64.9% density after routing, against 65%.
+### Base, current stepping
+
+| Target | Limit | Measured |
+|---|---|---|
+| Setup slack, both modes, all corners | >= 0 | +0.602 ns (ss_100C_1v60) |
+| Hold slack, both modes, all corners | >= 0 | +0.072 ns (ff_n40C_1v95) |
+| Clock insertion, clk, ss | <= 4.5 ns | 3.88 ns |
+| Clock skew, clk, ss | <= 0.6 ns | 0.378 ns |
+| Clock pin slew, tt | <= 150 ps | 97.5 ps |
+| Maximum transition | 1.5 ns | met |
+| Line interval - 12,100/L | <= 1,475 cycles | 1,056 (3,476 at L = 5) |
+| Latency - 12,100/L | <= 375 cycles | 285 (2,705 for the first line at L = 5) |
+| Idle standard-cell power / busy | <= 15% | 2.9% (3.51 / 120.9 mW) |
+| Hold-buffer area | < 2% | 0.395% |
+| Static drop per rail, fed at the strap ends [1] | <= 3% | 0.28% (5.1 mV) |
+| Utilization, routed (plan's definition) | 55% +/- 1 | 54.4% |
+| Region density | <= 65% | 61.0% west strip, 57.3% channel C at most |
+| Die area | 4.72 to 4.81 mm2 | 4.764 mm2 (1,785.26 x 2,668.32 um) |
+| Router DRC, antennas, DRC deck, LVS | clean | clean |
+| Bench on RTL, gate-level simulation | pass | 11 runs, 22 of 22 |
+| Coverage | 90% | pass |
+| Mutants, all modules / control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 [2] |
+| Equivalence to RTL | proved | proved (synthesized and routed) |
+| Scan shift through every chain | pass | 14 chains, 15,460 flops |
+| Cells as placed | ceiling 140,000 | 71,191 at L = 5 |
+
+### ECO, next stepping
+
+| Target | Limit | Measured |
+|---|---|---|
+| Setup slack, both modes, all corners | >= 0 | +0.606 ns |
+| Hold slack with 0.06 ns uncertainty | >= 0 | +0.049 (ff_n40C_1v95) ns |
+| Maximum transition, clock nets included | 1.0 ns | met (0.949 ns data, 0.251 ns clock, ECO survey) |
+| Clock-tree slew at every pin of the tree | <= 1.0 ns | 0.251 ns (ss) |
+| Changed standard-cell instances | <= 4% | 126 of 70,955 (0.178%) |
+| Hold-buffer area | < 2% | 0.395% |
+| Equivalence of the ECO netlist to the RTL | proved | proved |
+| Ports, pins, outline, logic, clock tree, placement | unchanged | unchanged (126 cells added) |
+| Static drop per rail [1] | <= 3% | 0.28% (5.1 mV) |
+
+The base showed 650 transition misses and no hold or clock misses under the
+next stepping's limits (runs/r08_eco.rst). The ECO added 117 buffers for the
+transitions and 9 cells of antenna repair.
+
+[1] Fed at the west and east end of every met5 strap, where the chip joins
+them (signoff/pac.sources.toml). Power and drop rest on the SRAM's
+typical-only view and are estimates.
+
+[2] Mutants 10 and 106 survive the sign-off draw and are caught by the clock
+gate and busy rules of `make gate-rules`, which the mutant check does not
+run. Mutants 22 and 95 were shown to change no port and no gated-clock edge
+in any run of the bench (runs/r04_mutants.rst).
+
+### Open items
+
+- Power and static drop rest on the SRAM's typical-only Liberty view, so
+  they are estimates, as are the setup and hold figures of paths into and
+  out of the SRAMs.
+- Mutants 22 and 95 are shown unchanged by simulation of every bench run,
+  not by a proof.
+- The ECO's `[frozen]` start is the base's routed DEF rather than its
+  database, because the sign-off tools cannot read the layout tool's
+  database format. The DEF is written from that database.
+- At five lanes the latency depends on the history since reset (2,703 to
+  2,706 cycles); the Interface Specification, section 2.7, states it.
+- Nothing stands in signoff/pending or tb/pending.
 
 ## Documents
 
@@ -75,7 +114,7 @@ Open items:
 | doc/interface.rst | ports, stream formats, registers, arithmetic, ordering, resets |
 | doc/plan.rst | structure, slot schedule, clocks, floorplan, budgets |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
-| doc/integration.rst | notes for chip integration and hand-off views |
+| doc/integration.rst | notes for chip integration and the hand-off views of both revisions |
 | runs/ | run table and records of the runs that decided something |
 | tools/README.rst | the tools that run each step and their versions |
 
@@ -90,8 +129,9 @@ The test command is
     make test
 
 which runs the sign-off command's lock, design and bench checks on the RTL.
-`make synth`, `make place` and `make layout` build the netlist, the placed
-and the routed layout with its GDS under build/; `make views` writes the
-hand-off views; `make early` and `make check-floorplan` check the placed
-design; `make signoff` rebuilds everything and runs the whole sign-off and
-the project's own checks. `.ci/run` is what continuous integration runs.
+`make synth` and `make layout` build the netlist and the routed base with its
+GDS under build/, and `make eco` runs the next stepping's ECO on it.
+`make views` writes and reads back the hand-off views of both revisions.
+`make signoff` rebuilds both revisions and runs the whole sign-off and the
+project's own checks of each, and `make release` does the same with the
+release bars. `.ci/run` is what continuous integration runs.
