@@ -87,6 +87,9 @@ PLACED_DEF     ?= $(BUILD)/place/$(TOP)_placed.def
 # The next stepping's hold and transition ECO on the routed design.
 -include eco/eco.mk
 
+# The 125 MHz grade, built by these rules in a folder of its own.
+include grade/grade.mk
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
