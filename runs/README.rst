@@ -25,6 +25,7 @@ Run   Commit     Stage reached      WNS (ns)   TNS (ns)  Hold (ns) Overflow     
 06b   0e7e6bd    whole sign-off     +0.52      0         +0.09     0            0      0.87          r06_whole_signoff
 07    241d6a6    whole sign-off     +0.60      0         +0.07     0            0      0.86          r07_outline
 08    60a8b73    ECO sign-off       +0.61      0         +0.05     0            0      0.86          r08_eco
+10    01b9556    power analysis     n/a        n/a       n/a       n/a          n/a    n/a           r10_power
 ====  =========  =================  =========  ========  ========  ===========  =====  ============  ==================
 
 Notes:
