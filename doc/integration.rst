@@ -26,8 +26,9 @@ whose constraints carry the foundry's aging guard band. Both have the same
 outline, pins, power grid and logic, so sections 1 to 5 hold for both, and
 section 6 gives the views of each and what differs between them.
 
-Figures here are planned values. The measured ones are reported with the runs
-and in the README.
+Figures here are planned values, except the power and drop of section 4.2,
+which are measured. Other measured figures are reported with the runs and in
+the README.
 
 1. Pins
 =======
@@ -142,24 +143,54 @@ These values are those set by the grid script in ``flow/``.
 4.2 Power and drop
 ------------------
 
-The estimates below are at the typical corner and 100 MHz, from the
-Hearst-PAC Design Plan, sections 3.3 and 4.5.
+The power of both revisions was measured on the routed layouts of release
+1.0 at tt_025C_1v80 and 100 MHz, with the activity of the testbench's
+sustained workload at L = 5. Full load is the whole sign-off run's average
+over the workload run of 156.3 us, reset and the idle tail included. The
+busy and idle figures are the project's idle-power check over the
+workload's busy window (5.575 to 147.115 us) and over 3 us with the clock
+running and no line in flight. The figures and the runs that made them are
+listed below.
 
-===============================================  ===============
-Figure                                           Estimate
-===============================================  ===============
-Cell power, sustained workload                   78 mW
-Cell power, idle with the clock running          3.7 mW
-SRAMs, each while clocked                        4 mW
-Block total, full load                           0.12 W, 65 mA
-===============================================  ===============
+============================================  ==========  ==========  ===============================
+Figure                                        Base        ECO         Run
+============================================  ==========  ==========  ===============================
+Block, full load                              177.0 mW    177.0 mW    sign-off of release 1.0
+SRAMs within the full load                    64.7 mW     64.7 mW     sign-off of release 1.0
+Standard cells, busy                          120.9 mW    119.5 mW    idle-power check, see below
+SRAMs, busy, from their view                  26.1 mW     26.1 mW     idle-power check, see below
+Standard cells, idle with the clock running   3.51 mW     3.49 mW     idle-power check, see below
+SRAMs, idle                                   0.18 mW     0.18 mW     idle-power check, see below
+============================================  ==========  ==========  ===============================
+
+The base's busy and idle figures come from the release run and the ECO's
+from run 10 (runs/r10_power.rst). The two checks read different extractions.
+On the ECO's extraction the base reads 119.4 mW and 3.49 mW, so the
+revisions draw the same power. Sign-off adds 4 mW, the plan's figure, to
+each SRAM on top of what its view gives. Every SRAM figure rests on the
+SRAM's typical-only view or on that figure, so it is an estimate.
+
+The chip's supply must be budgeted for the busy window, with 120.9 mW of
+standard cells and 66.1 mW of SRAMs counted as sign-off counts them, so
+187 mW or 104 mA at 1.8 V. In idle with the clock running the block takes 3.7 mW,
+2.0 mA. At full load the base's 177.0 mW divides into 28.9 mW in the clock
+tree, 53.0 mW in the flops, 30.3 mW in the logic and 64.7 mW in the SRAMs.
+
+The Hearst-PAC Design Plan, sections 3.3 and 4.5, estimated 78 mW of cell
+power and 0.12 W for the block. The busy standard-cell power is 55% above
+that estimate. Each clocked flop takes 77 fJ a cycle with its share of the
+tree where the plan took 65 fJ, the crossbar, capture, aperture and update
+clocks run 69% to 93% of the cycles, and the logic takes 30 mW, a third of
+it in the buffers that the layout inserts.
 
 The block is signed off at 3% of static drop on each rail. Sign-off computes
 the drop with its feed points at exactly the west and east ends of every
 met5 strap of ``VDD`` and ``VSS``, where the chip joins them, so the block's
 measured drop is the drop that the chip sees at its joints and no figure is
-added to it by hand. The chip's own drop down to those joints adds to the
-block's, so the chip's budget must leave room for the block's measured share.
+added to it by hand. At the full-load power it reads 5.1 mV (0.28%) on
+either revision, an estimate like the SRAM figures. The chip's own drop down
+to those joints adds to the block's, so the chip's budget must leave room
+for the block's measured share.
 
 5. SRAM timing views
 ====================

@@ -46,13 +46,9 @@ a review or a failing test, named in the commit.
 |---|---|---|
 | Setup slack, both modes, all corners | >= 0 | +0.602 ns (ss_100C_1v60) |
 | Hold slack, both modes, all corners | >= 0 | +0.072 ns (ff_n40C_1v95) |
-| Clock insertion, clk, ss | <= 4.5 ns | 3.88 ns |
-| Clock skew, clk, ss | <= 0.6 ns | 0.378 ns |
-| Clock pin slew, tt | <= 150 ps | 97.5 ps |
 | Maximum transition | 1.5 ns | met |
 | Line interval - 12,100/L | <= 1,475 cycles | 1,056 (3,476 at L = 5) |
 | Latency - 12,100/L | <= 375 cycles | 285 (2,705 for the first line at L = 5) |
-| Idle standard-cell power / busy | <= 15% | 2.9% (3.51 / 120.9 mW) |
 | Hold-buffer area | < 2% | 0.395% |
 | Static drop per rail, fed at the strap ends [1] | <= 3% | 0.28% (5.1 mV) |
 | Utilization, routed (plan's definition) | 55% +/- 1 | 54.4% |
@@ -71,7 +67,7 @@ a review or a failing test, named in the commit.
 | Target | Limit | Measured |
 |---|---|---|
 | Setup slack, both modes, all corners | >= 0 | +0.606 ns |
-| Hold slack with 0.06 ns uncertainty | >= 0 | +0.049 (ff_n40C_1v95) ns |
+| Hold slack with 0.06 ns uncertainty | >= 0 | +0.049 ns (ff_n40C_1v95) |
 | Maximum transition, clock nets included | 1.0 ns | met (0.949 ns data, 0.251 ns clock, ECO survey) |
 | Clock-tree slew at every pin of the tree | <= 1.0 ns | 0.251 ns (ss) |
 | Changed standard-cell instances | <= 4% | 126 of 70,955 (0.178%) |
@@ -84,6 +80,26 @@ The base showed 650 transition misses and no hold or clock misses under the
 next stepping's limits (runs/r08_eco.rst). The ECO added 117 buffers for the
 transitions and 9 cells of antenna repair.
 
+### Clock tree and power of each revision
+
+The clock tree and the power of each revision are given below, one column
+for each. Insertion and skew are those of the project's clock-tree check
+over every sink of `clk`, the SRAM clock pins included, to which the limits
+apply. The sign-off command's figures over the registers alone follow on
+their own lines.
+
+| Target | Limit | Base | ECO |
+|---|---|---|---|
+| Clock insertion, clk, every sink, ss [3] | <= 4.5 ns | 3.910 ns | 4.063 ns |
+| Clock skew, clk, every sink, ss [3] | <= 0.6 ns | 0.435 ns | 0.447 ns |
+| Clock insertion, clk, registers, ss (sign-off) | | 3.881 ns | 3.877 ns |
+| Clock skew, clk, registers, ss (sign-off) | | 0.378 ns | 0.382 ns |
+| Clock pin slew, tt (sign-off) | <= 150 ps | 97.5 ps | 97.5 ps |
+| Power, full load, tt (sign-off) [4] | | 177.0 mW | 177.0 mW |
+| Standard-cell power, busy, tt [5] | | 120.9 mW | 119.5 mW |
+| Standard-cell power, idle, tt [5] | | 3.51 mW | 3.49 mW |
+| Idle standard-cell power / busy [5] | <= 15% | 2.9% | 2.9% |
+
 [1] Fed at the west and east end of every met5 strap, where the chip joins
 them (signoff/pac.sources.toml). Power and drop rest on the SRAM's
 typical-only view and are estimates.
@@ -92,6 +108,24 @@ typical-only view and are estimates.
 gate and busy rules of `make gate-rules`, which the mutant check does not
 run. Mutants 22 and 95 were shown to change no port and no gated-clock edge
 in any run of the bench (runs/r04_mutants.rst).
+
+[3] `make check-clock-tree` and `make check-eco-clock-tree` of the release
+run. The base's check reads the layout's own extraction at every corner,
+and the ECO's reads each corner's extraction by sign-off's rules. On that
+extraction the base reads 4.045 ns and 0.432 ns (runs/r10_power.rst), so
+the ECO adds 0.018 ns of insertion.
+
+[4] The average over the whole workload run, 64.7 mW of it in the SRAMs
+(estimate). runs/r10_power.rst breaks it down into 28.9 mW of clock tree,
+53.0 mW of flops, 30.3 mW of logic and the SRAMs. The chip's supply is
+budgeted at 187 mW, 104 mA, with the busy window's figures
+(doc/integration.rst, section 4.2).
+
+[5] The idle-power check over the workload's busy window and over 3 us of
+idle with the clock running. The base's figures come from the release run
+and the ECO's from run 10 (runs/r10_power.rst), which reads the ECO's
+typical extraction by sign-off's rules. On that extraction the base reads
+119.4 mW and 3.49 mW.
 
 ### Open items
 
@@ -135,3 +169,14 @@ GDS under build/, and `make eco` runs the next stepping's ECO on it.
 `make signoff` rebuilds both revisions and runs the whole sign-off and the
 project's own checks of each, and `make release` does the same with the
 release bars. `.ci/run` is what continuous integration runs.
+
+The two whole sign-off runs of `make signoff` and `make release` run one
+after the other, and each takes `SIGNOFF_CORES` jobs, 2 by default. The
+gate rules take the same count. It is set on make's command line, for
+example `make release SIGNOFF_CORES=10`. The times measured from a clean
+checkout on a 15-core machine are listed below.
+
+| Run | Commit | Jobs | Whole command | Each whole sign-off run |
+|---|---|---|---|---|
+| `make signoff` | af1470b | 2 (default) | 178 min | about 75 min |
+| `make release SIGNOFF_CORES=10`, release run | 01b9556 | 10 | 78 min | 27 min base, 26 min ECO |
