@@ -12,7 +12,8 @@ through the plan: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's
 own hazards. Only faults shown by a failing case are kept. The fixes are part
 of the Hearst-PAC Design Plan and the Hearst-PAC Interface Specification.
-Faults found later in the design and the flow are listed in section 4.
+Faults found later in the design and the flow are listed in section 4, and
+those found in the plan of the 125 MHz grade in section 5.
 
 Bench runs are named by the testbench's ``+test`` argument. Layout findings
 are covered by the floorplan check that CI runs
@@ -324,7 +325,71 @@ L3 and L4 are serious, because each stopped the layout.
        from the routed base's standard-cell instances.
      - Hearst-PAC Design Plan, sections 1.3 and 6
 
-5. Checked without fault
+5. Findings on the 125 MHz grade
+================================
+
+The plan of the 125 MHz grade (Hearst-PAC Design Plan, section 7) and its
+locked limits were read against the requirements for faults of budgets,
+limits and mode changes. G1 to G3 are serious, because each would let the
+grade miss its outline, its timing or the base's behaviour unseen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A drop-in die. The base's core holds its routed cells at 55%, where
+       one point of utilization is about 16,200 um2, 1.8% of the cell
+       area. Synthesis for 8 ns, repair to 1.0 ns of transition and 60 ps of
+       hold margin were expected to grow the cells by more than that. Growth
+       of 5% gives 57.8% in the base's die and 10% gives 60.5%, and taking
+       utilization as a result would relax the 55% target.
+     - serious
+     - The grade keeps the 3:2 outline at 55% within one point, with its
+       core sized by the base's floorplan script from its own measured
+       growth. Ports, pin edges and pin order stay the base's. The die joins
+       the grade's locked limits once the netlist is settled.
+     - the trial's growth, 1.325 to the routed design and 55.2% in the
+       base's outline (run 09, ``r09_grade_trial``), and the floorplan
+       check on the grade's routed design, 55 +/- 1%
+       (``make grade-check-floorplan``)
+   * - G2
+     - Useful skew for the loops. Estimated from the base's routed slacks at
+       8 ns, the divider step stood at -1.48 ns, the fit accumulator at
+       -1.18 ns and the reject counter at -0.62 ns. Each starts and ends on
+       the same registers, so delaying their clock gains nothing. Borrowing
+       0.8 ns for a lane's multiply-accumulate would exceed the 0.6 ns skew
+       limit.
+     - serious
+     - Useful skew is kept to paths between different registers, within
+       0.6 ns with the tree's measured skew. A loop that the trial shows
+       short gets a change of the RTL that is exact in every cycle (see
+       G3). In the trial the placement's repair rebuilt the divider step
+       and the counters, and every class met 8 ns, so neither was used.
+     - the trial's worst paths by class (run 09, ``r09_grade_trial``), and
+       the project's skew measurement on the grade
+       (``make grade-check-clock-tree``)
+   * - G3
+     - An unchecked grade patch. A reject counter split into two
+       halves with a registered carry lags by one cycle after each wrap of
+       the low half, so a REJECTS read in that cycle is 65,536 low. The
+       goals are bounds, the bench never reaches 65,536 rejects, and the
+       grade's netlist would be proved equal only to the patched RTL.
+     - serious
+     - Each patched module is proved sequentially equivalent to its frozen
+       version at its ports, and the patched block runs in lockstep with
+       the frozen block on the bench's stimulus, with the counters loaded
+       near their wrap, comparing every output at every clock edge. No
+       patch was needed, so the grade's RTL is the frozen RTL.
+     - ``make grade-patch-checks``, and ``make test-grade-patch-checks``,
+       in which both checks fail on wrong splits of the reject counter
+
+6. Checked without fault
 ========================
 
 These parts of the plan were recomputed and found correct: bank packing and
@@ -335,3 +400,9 @@ together, bank port sharing at L = 2 to 5, throughput and latency at L = 2
 to 5, pin counts per edge, the half-cycle read budget, the multiply and
 accumulate stages and the drop on the met1 rails. The framing errors and
 the gaps in ``s_axis_tvalid`` are covered by ``+test=framing``.
+
+For the grade, the port budgets of 3.7, 3.2 and 2.2 ns inside the block,
+the register and half-cycle read budgets at 8 ns, the 8 ns bound on the
+crossings against the two-flop synchronizers of both clocks, the drop at
+the strap ends and the idle ratio, which does not change with the clock,
+were recomputed and found correct.

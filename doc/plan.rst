@@ -13,7 +13,8 @@ It is one flat level in sky130hd, clocked at 100 MHz, with ten
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and about 70,000 placed cells.
 The behaviour at the ports and registers is given in the Hearst-PAC Interface
 Specification, and the faults found in this plan, with their fixes, in the
-Hearst-PAC Design Review.
+Hearst-PAC Design Review. A 125 MHz grade of the same design, ``pac_125``,
+is given in section 7.
 
 Figures marked as estimates rest on the cell estimate of section 1.3 or on
 the SRAM's typical-only timing view. The outline and the scan chains are
@@ -655,3 +656,208 @@ corner, so clock buffers need at most a resize in place. Data nets are
 repaired towards 1.0 ns where that is cheap, at least 100 ps of setup slack
 is kept at the slow corner, and the 55% utilization leaves sites for hold
 buffers beside the flops.
+
+7. 125 MHz grade
+================
+
+7.1 Clocks and limits
+---------------------
+
+The grade ``pac_125`` runs the same design with ``clk`` at 8.0 ns. Its
+function, cycle timing, ports, pin edges and pin order are the base's, and
+the locked testbench runs on it unchanged. As a new tape-out it carries
+the foundry's aging guard band of the next stepping, which raises hold
+uncertainty to 60 ps and lowers the maximum transition to 1.0 ns on every
+net, clock nets included, at every corner and in both modes. The corners
+and derates are those of section 5.
+
+The grade's clocks and their uncertainties are listed below.
+
+===========  =====  ===========  ===========  ======================  =====================
+Clock        Mode   Period (ns)  Base (ns)    Setup uncertainty (ns)  Hold uncertainty (ns)
+===========  =====  ===========  ===========  ======================  =====================
+``clk``      func   8.0          10.0         0.30                    0.06
+``reg_clk``  func   40.0         40.0         0.30                    0.06
+both         shift  50.0         50.0         0.30                    0.06
+===========  =====  ===========  ===========  ======================  =====================
+
+The base has 0.04 ns of hold uncertainty and 1.5 ns of transition on data nets.
+The clock tree keeps the targets of section 3.1, at most 4.5 ns of insertion
+and 0.6 ns of skew, and its slew must stay within 1.0 ns at every pin.
+
+7.2 Timing budgets
+------------------
+
+The delays outside the block are set by the front end, the sequencer and the
+register bus, so they are the base's, and the budgets inside lose the whole
+2 ns of the shorter period. The budgets of section 5 become those below at
+8 ns. Every port path is already registered at its edge.
+
+==================================  ==========================================  ============
+Path                                Budget at 8 ns                              Base
+==================================  ==========================================  ============
+Register to register, one branch    8.0 - 0.3 - 0.32 derate - 0.8 - 0.18 =      8.3 ns
+                                    6.4 ns
+Register to register, two gates     6.4 - 0.6 skew - 0.4 derate = 5.4 ns        7.3 ns
+SRAM read data to its register      4.0 - 0.3 - 0.58 read - 0.25 setup -        3.7 ns
+(half cycle)                        0.2 derate = 2.7 ns
+Clock gate enable                   8.0 - 1.4 - 0.3 - 0.4 - 0.5 = 5.4 ns        7.4 ns
+Stream input to register            8.0 - 4.0 - 0.3 = 3.7 ns                    5.7 ns
+Register to ``s_axis_tready``       8.0 - 4.0 - 0.3 = 3.7 ns                    5.7 ns
+Register to correction output       8.0 - 4.5 - 0.3 = 3.2 ns                    5.2 ns
+``corr_ready`` to register          8.0 - 4.5 - 0.3 = 3.2 ns                    5.2 ns
+``frame_start`` to register         8.0 - 5.5 - 0.3 = 2.2 ns                    4.2 ns
+Register port in and out            40 - 20 - 0.3 = 19.7 ns                     19.7 ns
+Scan ports in func                  8.0 - 4.0 - 0.3 = 3.7 ns                    4.7 ns
+Held words between clocks           8.0 ns, maximum delay                       10 ns
+Reset release, func                 8.0 ns, maximum delay                       10 ns
+==================================  ==========================================  ============
+
+The scan flops check ``scan_in`` against the clock whatever ``scan_en``
+holds, so the scan ports stay timed in func with half a ``clk`` period
+outside the block. In shift both clocks run at 50 ns as in the base, with
+10 ns outside the block at every port. The reset release in shift is bounded
+by the 40 ns left of the shift period, and the crossings keep the 8.0 ns
+bound of func.
+
+7.3 Closure
+-----------
+
+On the routed base, the classes nearest the clock were the peak picker's
+interpolation divider, the aperture integrator's fit accumulator, the lanes'
+multiply-accumulate, the update stage's skid and correction data and the
+register file's reject counter. The divider step, the fit accumulator and
+the counter are loops, which start and end on the same registers, so clock
+skew cannot help them. The grade was closed in the order below.
+
+#. A trial at 8 ns on the frozen RTL, with the base's flow and the grade's
+   constraints, routed in the base's outline to read the worst paths by
+   class and measure the growth of the cell area (run 09, record
+   ``r09_grade_trial``).
+#. Synthesis and layout repair for 8 ns in the grade's own outline
+   (run 11, record ``r11_grade_closure``).
+#. A change of the RTL only for a loop whose logic depth cannot meet 8 ns,
+   kept exact at every port in every cycle. None was needed.
+#. Useful skew only between different registers, and only while the
+   measured skew of the tree stays within 0.6 ns. None was used.
+
+The trial's synthesis gave 61,287 cells and 679,677 um2 of cells, against
+60,032 cells and 676,976 um2 for the base. Its layout estimate missed the
+clock by 1.02 ns. Its worst path was the register file's 16-bit discarded
+line counter, mapped as a ripple of 17 levels, at -1.64 ns with the 0.48 ns
+of uncertainty that synthesis aims for. High effort gave -1.67 ns. The
+placement's timing repair rebuilt 398 logic cones, the counters and the
+divider step among them, and the placed trial met 8 ns with +0.48 ns of
+setup slack and no negative slack.
+
+The worst path of each class is compared below. The estimate at 8 ns is the
+base's routed slack less 2 ns. The trial's slack is at placement with an
+ideal clock.
+
+===============================  ==================  ================  ==================
+Class                            Base, routed (ns)   Estimate at 8 ns  Trial, placed (ns)
+===============================  ==================  ================  ==================
+Peak picker                      +0.52               -1.48             +0.48
+Update stage                     +1.25               -0.75             +0.65
+Lanes' multiply-accumulate       +1.2                -0.8              +0.67
+Aperture integrator              +0.82               -1.18             +0.74
+Register file counters           +1.38               -0.62             +1.49
+===============================  ==================  ================  ==================
+
+Layout repair met every loop, so the RTL is not patched. At sign-off the
+routed trial had +0.221 ns of setup slack and +0.054 ns of hold slack. Six
+pins exceeded the 1.0 ns transition limit, behind a ``clkbuf_1`` hold buffer
+that drove 300 um of wire. The project's clock tree check measured 3.415 ns
+of insertion and 0.348 ns of skew, and no path needed a borrowed edge.
+
+Hold repair runs after the electrical repair of the clock tree stage, so it
+can leave a weak buffer on a long wire. In func the scan enable is held
+constant by case analysis, so no repair sees the transitions of its tree. A
+hook after the clock tree (``grade/post_cts.tcl``) therefore frees the test
+inputs, repairs transitions to 0.9 ns and repairs setup and hold once more.
+The routed grade then takes the two ECO rounds of the next stepping, run
+with the grade's constraints, which mend the transitions that routing and
+the antenna diodes leave. The closure's sign-off figures, its tree and its
+transitions are kept in its run record (see ``runs/r11_grade_closure``).
+
+7.4 Outline
+-----------
+
+The grade keeps the 3:2 upright outline and 55% utilization of its own
+routed cells, by the definition of section 4.1, within one point. Its core
+is sized by the base's floorplan script from the growth measured on the
+trial, 1.325 from the netlist to the routed design (base 1.306), with the
+placed growth at 1.276 (base 1.246). Routed in the base's outline, the
+trial stood at 55.2% (900,569 um2 over 1,630,984 um2).
+
+The derivation for the trial's netlist is given below, rounded as in
+section 4.1.
+
+======================  ==========================================  ======================
+Item                    Arithmetic                                  Result
+======================  ==========================================  ======================
+Routed cells            1.325 x 0.6797 mm2                          0.9006 mm2
+Macros with halos       as section 4.1                              3.047 mm2
+Cell region at 55%      0.9006 / 0.55 mm2                           1.637 mm2
+Core area               1.637 + 3.047 mm2                           4.685 mm2
+Core width              sqrt(4.685 / 1.5) mm, 3,842 sites           1,767.32 um
+Core height             1.5 x width, 975 rows                       2,652.00 um
+Utilization             0.9006 / (4.6869 - 3.0475)                  54.9%
+Die                     core + 2 x 10.12 um by core + 2 x 10.88 um  1,787.56 x 2,673.76 um
+Die area                                                            4.780 mm2
+West strip              1,767.32 - 2 x 683.1 - 40.02 um             361.1 um
+Channel                 (2,652.00 - 20 - 5 x 416.54 - 2 x 20) / 3   169.8 um
+======================  ==========================================  ======================
+
+The die is 0.3% larger than the base's. The base's scripts place the macro
+rows, regions, pins and grid of sections 4.2 to 4.5 on this core, with the
+pins on the base's edges in the base's order, and no channel is planned
+above 65% density. The die joins the grade's locked limits as a goal once
+its netlist is settled. The routed utilization and densities of the closure
+are kept in its run record (see ``runs/r11_grade_closure``).
+
+7.5 Power
+---------
+
+Each SRAM is taken at 5 mW at 125 MHz, its 4 mW at 100 MHz scaled with the
+clock. Like every SRAM figure this is an estimate from the typical-only
+view. Full-load power, idle power and the drop at the strap ends rise with
+the clock and are measured on the routed grade against the limits of
+sections 3.3 and 4.5.
+
+7.6 Build
+---------
+
+The grade is built beside the base. ``make grade-TARGET`` runs the base's
+target ``TARGET`` in ``build/pac_125`` with the grade's constraints,
+sign-off configuration and sources. Its RTL is a copy of the frozen RTL with
+every patch in ``grade/rtl/`` applied, and a patch that does not apply
+exactly stops the build. Its flow is a copy of the base's layout scripts
+with ``grade/settings.tcl`` appended to the copy of the common settings, so
+a value set there replaces the base's and the stage scripts run unchanged.
+The base's files are read, never written, so the base and the ECO revision
+build exactly as released.
+
+The main targets of the grade are listed below.
+
+==================================  ==============================================================
+Target                              Result
+==================================  ==============================================================
+``make grade-synth``                the grade's netlist at 8 ns
+``make grade-layout``               the routed grade, with the hook after the clock tree
+``make grade-final``                the routed grade after the two ECO rounds
+``make grade-check-floorplan``      routed utilization 55 +/- 1%, densities, macros and chains
+``make grade-check-clock-tree``     insertion, skew and slew of the tree, both modes, every corner
+``make grade-checks``               every layout, simulation and equivalence check of the grade
+``make grade-signoff``              the whole sign-off run of the grade
+``make grade-patch-checks``         proof and lockstep run of every RTL patch
+``make test-grade-patch-checks``    both patch checks, seen to fail on wrong counter patches
+==================================  ==============================================================
+
+A patch is applied to the grade's copy alone, with the path report that
+called for it. Each module it changes is proved sequentially equivalent to
+its frozen version at the module's ports. The whole patched block runs in
+lockstep with the frozen block on the testbench's stimulus, plainly and with
+the counters loaded near their wrap, and every output is compared at every
+clock edge. The grade's netlist is then proved equivalent to the patched
+RTL. No patch is applied, so the grade's RTL is the frozen RTL.
