@@ -13,7 +13,7 @@ BUILD          := build/$(TOP)
 STAMP          := scripts/stamp.sh
 SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_CORES  ?= 2
+SIGNOFF_CORES  ?= 10
 
 SDC_FUNC       := constraints/pac_func.sdc
 SDC_SHIFT      := constraints/pac_shift.sdc
@@ -112,11 +112,11 @@ model:
 	@test -f model/pac_model.py || { echo "make: model/pac_model.py is missing" >&2; exit 1; }
 	python3 model/pac_model.py --self-test
 
-# Both revisions: the base to GDS, then the next stepping's ECO on it. For
-# each, the whole sign-off run first, then the project's own checks of what
-# it does not measure, then the hand-off views of both. Every one runs, and
-# the target fails if any of them failed. `make release` adds the release
-# bars of the sign-off command.
+# Every revision: the base to GDS, the next stepping's ECO on it, and the
+# 125 MHz grade. For each, the whole sign-off run first, then the project's
+# own checks of what it does not measure, then the hand-off views. Every one
+# runs, and the target fails if any of them failed. `make release` adds the
+# release bars of the sign-off command.
 PROJECT_CHECKS := check-floorplan layout-checks fourstate equiv gate-rules
 ECO_CONFIG     := signoff/$(TOP)_eco.toml
 SIGNOFF_FLAGS  ?=
@@ -132,7 +132,7 @@ gate-rules:
 test-gate-rules:
 	$(GATE_RULES) --bad --out build/gate_rules_bad
 
-signoff: synth layout eco
+signoff: synth layout eco grade-final
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff:base"; \
 	for check in $(PROJECT_CHECKS); do \
@@ -143,8 +143,11 @@ signoff: synth layout eco
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	$(MAKE) --no-print-directory grade-signoff || failed="$$failed signoff:grade"; \
+	$(MAKE) --no-print-directory grade-checks || failed="$$failed grade-checks"; \
+	$(MAKE) --no-print-directory grade-views || failed="$$failed grade-views"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
-	echo "make signoff: both revisions pass"
+	echo "make signoff: the base, the ECO and the 125 MHz grade pass"
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release

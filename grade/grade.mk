@@ -32,6 +32,7 @@ GRADE_VARIABLES   = BUILD=$(GRADE_BUILD) \
                     SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHIFT=$(GRADE_SDC_SHIFT) \
                     FLOW_DIR=$(GRADE_FLOW_DIR) RTL="$(GRADE_RTL)" \
                     SIGNOFF_CONFIG=$(GRADE_CONFIG) \
+                    ECO_SDC_FUNC=$(GRADE_SDC_FUNC) ECO_SDC_SHIFT=$(GRADE_SDC_SHIFT) \
                     POWER_SOURCES=signoff/$(GRADE).sources.toml \
                     README_PICTURE=runs/$(GRADE)_layout.png $(GRADE_HOOKS)
 
@@ -48,22 +49,41 @@ grade-%: grade-sources FORCE
 	$(MAKE) --no-print-directory $(GRADE_VARIABLES) $*
 
 # ----------------------------------------------------------------------------
+# Closing round and final files
+# ----------------------------------------------------------------------------
+
+# The grade's routed database takes the next stepping's ECO rounds, run
+# with the grade's constraints, which mend the transitions that routing and
+# antenna diodes leave over 0.95 ns. Their result is the grade's layout.
+# The rounds' survey times each corner with the ECO's own constraints, so its
+# setup figures are at 10 ns and only its hold and transition misses count.
+GRADE_ECO_DIR    := $(GRADE_BUILD)/eco
+GRADE_DEF        := $(GRADE_ECO_DIR)/final/pac_eco.def
+GRADE_NETLIST    := $(GRADE_ECO_DIR)/final/pac_eco.v
+GRADE_GDS        := $(GRADE_ECO_DIR)/final/pac_eco.gds
+GRADE_TYPICAL    := $(GRADE_ECO_DIR)/after/parasitics/tt_025C_1v80.spef
+GRADE_ON_ECO      = FINAL_DEF=$(GRADE_DEF) FINAL_NETLIST=$(GRADE_NETLIST) FINAL_SPEF=$(GRADE_TYPICAL) \
+                    ROUTED_DEF=$(GRADE_DEF)
+
+.PHONY: grade-final
+grade-final: grade-eco
+
+# ----------------------------------------------------------------------------
 # Supply feed points
 # ----------------------------------------------------------------------------
 
 # The grade's outline follows its own cells, so its feed points are written
 # from its own routed layout, at the ends of its met5 straps.
-GRADE_FINAL_DEF  := $(GRADE_BUILD)/final/pac_final.def
 GRADE_SOURCES    := signoff/$(GRADE).sources.toml
-GRADE_SOURCES_WRITER = python3 scripts/power_sources.py --def $(GRADE_FINAL_DEF) \
-                       --source "the routed DEF of make grade-layout" \
+GRADE_SOURCES_WRITER = python3 scripts/power_sources.py --def $(GRADE_DEF) \
+                       --source "the routed DEF of make grade-final" \
                        --name $(notdir $(GRADE_SOURCES)) --target grade-
 
 .PHONY: grade-power-sources grade-check-power-sources
-grade-power-sources: grade-layout
+grade-power-sources: grade-final
 	$(GRADE_SOURCES_WRITER) --out $(GRADE_SOURCES)
 
-grade-check-power-sources: grade-layout
+grade-check-power-sources: grade-final
 	@mkdir -p $(GRADE_BUILD)/power_sources
 	$(GRADE_SOURCES_WRITER) --out $(GRADE_BUILD)/power_sources/layout.toml
 	@diff -q $(GRADE_SOURCES) $(GRADE_BUILD)/power_sources/layout.toml > /dev/null \
@@ -71,44 +91,36 @@ grade-check-power-sources: grade-layout
 	@echo "check-power-sources: $(GRADE_SOURCES) matches the grade's routed layout"
 
 # ----------------------------------------------------------------------------
-# Parasitics at each corner
-# ----------------------------------------------------------------------------
-
-# The clock tree check reads each corner with its own extraction, as for the
-# next stepping's ECO, from the grade's routed database.
-GRADE_CORNERS    := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-GRADE_DB         := $(GRADE_BUILD)/8_finish.odb
-GRADE_SPEFS      := $(foreach corner,$(GRADE_CORNERS),$(GRADE_BUILD)/parasitics/$(corner).spef)
-GRADE_SPEF_ARGS  := $(foreach corner,$(GRADE_CORNERS),--spef $(firstword $(subst _, ,$(corner)))=$(GRADE_BUILD)/parasitics/$(corner).spef)
-GRADE_SRAM_LIB   := $(GRADE_BUILD)/synth/$(SRAM)_TT_1p8V_25C.lib
-GRADE_SRAM_LEF   := $(GRADE_BUILD)/sram/$(SRAM).lef
-GRADE_LEF_ARGS   := $(foreach lef,$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-                      $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(GRADE_SRAM_LEF),--lef $(lef))
-
-$(GRADE_BUILD)/parasitics/%.spef: $(GRADE_DB) eco/extract.tcl eco/common.tcl
-	@mkdir -p $(@D) $(GRADE_BUILD)/logs
-	RESULTS_DIR=$(GRADE_BUILD) SRAM_LIB=$(GRADE_SRAM_LIB) SRAM_LEF=$(GRADE_SRAM_LEF) \
-	SDC_FILE=$(GRADE_SDC_FUNC) THREADS=4 ECO_DB=$(GRADE_DB) ECO_CORNER=$* ECO_SPEF=$@ \
-	    $(call place_and_route,eco/extract.tcl,$(GRADE_BUILD)/logs/extract_$*.log) > /dev/null \
-	    || { tail -n 20 $(GRADE_BUILD)/logs/extract_$*.log; exit 1; }
-
-# ----------------------------------------------------------------------------
 # Checks of the grade
 # ----------------------------------------------------------------------------
 
-GRADE_CLOCK_TREE_CHECK = scripts/check_clock_tree.sh --def $(GRADE_FINAL_DEF) $(GRADE_SPEF_ARGS) \
-                         --sram-lib $(GRADE_SRAM_LIB) $(GRADE_LEF_ARGS) --jobs $(CHECK_JOBS) \
-                         --mode func=$(GRADE_SDC_FUNC) --mode shift=$(GRADE_SDC_SHIFT)
+# The base's checks, pointed at the grade's final files. The clock tree and
+# hold area are read as for the ECO, with each corner's own extraction.
+GRADE_MAKE        = $(MAKE) --no-print-directory $(GRADE_VARIABLES)
 
-.PHONY: grade-check-clock-tree test-grade-check-clock-tree grade-gate-rules grade-layout-checks
-grade-check-clock-tree: grade-layout
-	$(MAKE) --no-print-directory $(GRADE_SPEFS)
-	$(GRADE_CLOCK_TREE_CHECK) --out $(GRADE_BUILD)/check_clock_tree
+.PHONY: grade-check-floorplan grade-check-clock-tree grade-check-hold-area grade-scan-shift-sim \
+        grade-check-idle-power grade-equiv grade-gate-rules grade-layout-checks \
+        test-grade-check-clock-tree
+grade-check-floorplan: grade-sources
+	$(GRADE_MAKE) $(GRADE_ON_ECO) check-floorplan
 
-test-grade-check-clock-tree: grade-layout
-	$(MAKE) --no-print-directory $(GRADE_SPEFS)
-	python3 tests/check_clock_tree/run.py --def $(GRADE_FINAL_DEF) --out $(GRADE_BUILD)/test_check_clock_tree \
-	    -- $(GRADE_CLOCK_TREE_CHECK)
+grade-check-clock-tree: grade-sources
+	$(GRADE_MAKE) check-eco-clock-tree
+
+test-grade-check-clock-tree: grade-sources
+	$(GRADE_MAKE) test-check-eco-clock-tree
+
+grade-check-hold-area: grade-sources
+	$(GRADE_MAKE) check-eco-hold-area
+
+grade-scan-shift-sim: grade-sources
+	$(GRADE_MAKE) $(GRADE_ON_ECO) scan-shift-sim
+
+grade-check-idle-power: grade-sources
+	$(GRADE_MAKE) $(GRADE_ON_ECO) check-idle-power
+
+grade-equiv: grade-sources
+	$(GRADE_MAKE) equiv-synth equiv-eco
 
 # The clock gate and busy rules, read from inside the grade's RTL.
 grade-gate-rules: grade-sources
@@ -120,7 +132,7 @@ grade-layout-checks: grade-check-clock-tree grade-check-hold-area grade-scan-shi
 # Every check runs, and the target fails if any of them failed.
 GRADE_CHECKS     := grade-check-floorplan grade-layout-checks grade-fourstate grade-equiv grade-gate-rules
 
-.PHONY: grade-checks grade-signoff grade-views
+.PHONY: grade-checks grade-signoff grade-views grade-test
 grade-checks:
 	@failed=""; \
 	for check in $(GRADE_CHECKS); do \
@@ -129,9 +141,12 @@ grade-checks:
 	if [ -n "$$failed" ]; then echo "make grade-checks: failed:$$failed" >&2; exit 1; fi; \
 	echo "make grade-checks: every check of the grade passes"
 
-grade-signoff: grade-layout
+grade-test: grade-sources
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/$(GRADE)_bench
+
+grade-signoff: grade-final
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# The grade's hand-off views, written and read back as the base's are.
+# The grade's hand-off views, written and read back as the ECO's are.
 grade-views: grade-sources
-	$(MAKE) --no-print-directory $(GRADE_VARIABLES) views-base
+	$(GRADE_MAKE) views-eco

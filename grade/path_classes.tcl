@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Run from the repository root on a stage database of the grade or the base:
-#   RESULTS_DIR=build/pac_125 PATHS_STAGE=5_place PATHS_SDC=... PATHS_OUT=FILE
+#   RESULTS_DIR=build/pac_125 PATHS_STAGE=5_place PATHS_SDC=... [PATHS_SPEF=...] PATHS_OUT=FILE
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 set stage    [env_or PATHS_STAGE 5_place]
@@ -17,8 +17,9 @@ if {[string match {[678]_*} $stage]} {
     read_sdc $sdc_file
 }
 
-if {[file exists $results/$stage.spef]} {
-    read_spef $results/$stage.spef
+set spef [env_or PATHS_SPEF ""]
+if {$spef ne ""} {
+    read_spef $spef
 } elseif {[string match {[78]_*} $stage]} {
     estimate_parasitics -global_routing
 } else {

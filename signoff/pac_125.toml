@@ -10,8 +10,8 @@ patience = 4
 
 [files]
 synth = "build/pac_125/synth/pac_synth.v"
-def   = "build/pac_125/final/pac_final.def"
-gds   = "build/pac_125/final/pac_final.gds"
+def   = "build/pac_125/eco/final/pac_eco.def"
+gds   = "build/pac_125/eco/final/pac_eco.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
