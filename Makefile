@@ -84,8 +84,10 @@ endif
 
 PLACED_DEF     ?= $(BUILD)/place/$(TOP)_placed.def
 
-# The next stepping's hold and transition ECO on the routed design.
--include eco/eco.mk
+# The next stepping's hold and transition ECO on the routed design. The
+# 125 MHz grade reads a copy that runs its own copies of the scripts.
+ECO_MAKEFILE   ?= eco/eco.mk
+-include $(ECO_MAKEFILE)
 
 # The 125 MHz grade, built by these rules in a folder of its own.
 include grade/grade.mk

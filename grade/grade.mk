@@ -4,8 +4,8 @@
 
 # Included by the top Makefile. The grade is built by the base's rules in a
 # make of its own, whose variables name the grade's folder, constraints,
-# copy of the RTL with the grade's patches, and copy of the flow with the
-# grade's settings. `make grade-TARGET` runs TARGET for the grade, so that
+# copy of the RTL with the grade's patches, and copies of the flow and ECO
+# scripts with the grade's settings. `make grade-TARGET` runs TARGET for the grade, so that
 # `make grade-layout` routes it and `make grade-check-floorplan` checks it.
 # The base's files are read, never written.
 
@@ -15,24 +15,28 @@ GRADE_SDC_FUNC   := constraints/pac_125_func.sdc
 GRADE_SDC_SHIFT  := constraints/pac_125_shift.sdc
 GRADE_CONFIG     := signoff/$(GRADE).toml
 GRADE_SETTINGS   := grade/settings.tcl
+GRADE_ECO_SETTINGS := grade/eco_settings.tcl
 GRADE_PATCHES    := $(sort $(wildcard grade/rtl/*.patch))
 GRADE_RTL_DIR    := $(GRADE_BUILD)/rtl
 GRADE_FLOW_DIR   := $(GRADE_BUILD)/flow
+GRADE_SCRIPTS    := $(GRADE_BUILD)/scripts
 GRADE_BASE_RTL   := $(RTL)
 GRADE_RTL        := $(addprefix $(GRADE_RTL_DIR)/,$(notdir $(GRADE_BASE_RTL)))
 
 # Layout hooks of the grade, sourced by the base's stage scripts. A stage
 # is redone when its hook changes.
+GRADE_PRE_PLACE  := grade/pre_global_place.tcl
 GRADE_POST_CTS   := grade/post_cts.tcl
-GRADE_HOOKS      := POST_CTS_TCL=$(GRADE_POST_CTS)
+GRADE_HOOKS      := PRE_GLOBAL_PLACE_TCL=$(GRADE_PRE_PLACE) POST_CTS_TCL=$(GRADE_POST_CTS)
 
+$(GRADE_BUILD)/4_global_place.odb: $(GRADE_PRE_PLACE)
 $(GRADE_BUILD)/6_cts.odb: $(GRADE_POST_CTS)
 
 GRADE_VARIABLES   = BUILD=$(GRADE_BUILD) \
                     SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHIFT=$(GRADE_SDC_SHIFT) \
                     FLOW_DIR=$(GRADE_FLOW_DIR) RTL="$(GRADE_RTL)" \
                     SIGNOFF_CONFIG=$(GRADE_CONFIG) \
-                    ECO_SDC_FUNC=$(GRADE_SDC_FUNC) ECO_SDC_SHIFT=$(GRADE_SDC_SHIFT) \
+                    ECO_MAKEFILE=$(GRADE_SCRIPTS)/eco.mk \
                     POWER_SOURCES=signoff/$(GRADE).sources.toml \
                     README_PICTURE=runs/$(GRADE)_layout.png $(GRADE_HOOKS)
 
@@ -42,6 +46,9 @@ grade-sources:
 	    $(foreach patch,$(GRADE_PATCHES),--patch $(patch)) $(GRADE_BASE_RTL)
 	@python3 scripts/grade_sources.py flow --out $(GRADE_FLOW_DIR) \
 	    --base flow --settings $(GRADE_SETTINGS)
+	@python3 scripts/grade_sources.py eco --out $(GRADE_SCRIPTS) --base eco --makefile eco/eco.mk \
+	    --flow-common $(GRADE_FLOW_DIR)/common.tcl --settings $(GRADE_ECO_SETTINGS) \
+	    --substitute constraints/pac_eco_ constraints/pac_125_
 
 grade: grade-layout
 
@@ -52,11 +59,10 @@ grade-%: grade-sources FORCE
 # Closing round and final files
 # ----------------------------------------------------------------------------
 
-# The grade's routed database takes the next stepping's ECO rounds, run
-# with the grade's constraints, which mend the transitions that routing and
-# antenna diodes leave over 0.95 ns. Their result is the grade's layout.
-# The rounds' survey times each corner with the ECO's own constraints, so its
-# setup figures are at 10 ns and only its hold and transition misses count.
+# The grade's routed database takes the next stepping's two ECO rounds, run
+# from their copies with the grade's constraints and settings, which mend the
+# transitions that routing and antenna diodes leave over 0.85 ns. Their
+# result is the grade's layout.
 GRADE_ECO_DIR    := $(GRADE_BUILD)/eco
 GRADE_DEF        := $(GRADE_ECO_DIR)/final/pac_eco.def
 GRADE_NETLIST    := $(GRADE_ECO_DIR)/final/pac_eco.v
@@ -150,3 +156,19 @@ grade-signoff: grade-final
 # The grade's hand-off views, written and read back as the ECO's are.
 grade-views: grade-sources
 	$(GRADE_MAKE) views-eco
+
+# ----------------------------------------------------------------------------
+# RTL patches
+# ----------------------------------------------------------------------------
+
+# Each patched module is proved equal to its frozen version, and the patched
+# block runs in lockstep with the frozen one on the testbench's stimulus.
+include grade/patch_checks.mk
+
+.PHONY: grade-patch-checks
+grade-patch-checks: grade-patch-proofs grade-lockstep
+
+# Bad inputs that the grade's source and report scripts must reject.
+.PHONY: test-grade-scripts
+test-grade-scripts:
+	bash tests/grade_scripts/run.sh $(GRADE_BUILD)/test_grade_scripts

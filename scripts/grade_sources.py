@@ -10,6 +10,10 @@ rtl:  copies the frozen RTL files into OUT and applies each patch to the
 flow: copies every file of the base's flow folder into OUT, and appends the
       grade's settings to the copy of common.tcl, so that the base's stage
       scripts run unchanged with the grade's values.
+eco:  copies the ECO's scripts into OUT/eco with the grade's ECO settings
+      appended to their common.tcl, puts the grade's flow settings beside
+      them in OUT/flow, and writes OUT/eco.mk, the ECO's make include with
+      its script paths pointed at the copies.
 
 A file is written only when its content changes, so that make redoes only
 the stages whose inputs changed. Files in OUT that are no longer produced
@@ -18,6 +22,7 @@ are removed.
 
 import argparse
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -105,6 +110,56 @@ def flow(arguments):
           f"{len(changed)} rewritten")
 
 
+def appended(base, settings_path):
+    with open(settings_path, "rb") as handle:
+        settings = handle.read()
+    banner = (b"\n# ----------------------------------------------------------------------------\n"
+              b"# Settings of the 125 MHz grade, appended by scripts/grade_sources.py from "
+              + settings_path.encode() + b"\n"
+              b"# ----------------------------------------------------------------------------\n\n")
+    return base + banner + settings
+
+
+def eco(arguments):
+    scripts = {}
+    for name in sorted(os.listdir(arguments.base)):
+        path = os.path.join(arguments.base, name)
+        if os.path.isfile(path) and name.endswith(".tcl"):
+            with open(path, "rb") as handle:
+                scripts[name] = handle.read()
+    if "common.tcl" not in scripts:
+        sys.exit(f"grade_sources: {arguments.base} has no common.tcl")
+    scripts["common.tcl"] = appended(scripts["common.tcl"], arguments.settings)
+    with open(arguments.flow_common, "rb") as handle:
+        flow_common = handle.read()
+
+    # Script paths in the make include start with the folder's name. The ECO's
+    # output folder, $(BUILD)/eco, is not followed by a slash and stays.
+    with open(arguments.makefile) as handle:
+        text = handle.read()
+    folder = os.path.basename(os.path.normpath(arguments.base))
+    target = os.path.join(arguments.out, folder) + "/"
+    text, count = re.subn(r"(?<![\w/$(.])" + re.escape(folder) + "/", target, text)
+    if count == 0:
+        sys.exit(f"grade_sources: {arguments.makefile} names no script under {folder}/")
+    header = (f"# Written by scripts/grade_sources.py from {arguments.makefile}, with "
+              f"{count} script paths\n# pointed at {target}")
+    for old, new in arguments.substitute:
+        found = text.count(old)
+        if found == 0:
+            sys.exit(f"grade_sources: {arguments.makefile} does not hold {old}")
+        text = text.replace(old, new)
+        header += f", and {old} read as {new}"
+    header += "\n\n"
+
+    changed = sync(os.path.join(arguments.out, folder), scripts)
+    changed += sync(os.path.join(arguments.out, "flow"), {"common.tcl": flow_common})
+    if write_if_changed(os.path.join(arguments.out, "eco.mk"), (header + text).encode()):
+        changed.append("eco.mk")
+    print(f"grade_sources: {len(scripts)} ECO scripts in {arguments.out}, "
+          f"{count} paths moved, {len(changed)} files rewritten")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
@@ -116,8 +171,16 @@ def main():
     two.add_argument("--out", required=True)
     two.add_argument("--base", default="flow")
     two.add_argument("--settings", required=True)
+    three = commands.add_parser("eco", help="copy of the ECO's scripts with the grade's settings")
+    three.add_argument("--out", required=True)
+    three.add_argument("--base", default="eco")
+    three.add_argument("--makefile", default="eco/eco.mk")
+    three.add_argument("--flow-common", required=True, help="the grade's copy of flow/common.tcl")
+    three.add_argument("--settings", required=True)
+    three.add_argument("--substitute", nargs=2, action="append", default=[], metavar=("OLD", "NEW"),
+                       help="text of the make include to read otherwise")
     arguments = parser.parse_args()
-    {"rtl": rtl, "flow": flow}[arguments.command](arguments)
+    {"rtl": rtl, "flow": flow, "eco": eco}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
