@@ -12,21 +12,22 @@ hold at placement is read at the slow corner with ideal clocks. Area is the
 standard-cell area of the placed design by the plan's definition of
 utilization.
 
-====  =========  =================  =========  ========  ========  ===========  =====  ============  ==================
-Run   Commit     Stage reached      WNS (ns)   TNS (ns)  Hold (ns) Overflow     DRC    Area (mm2)    Record
-====  =========  =================  =========  ========  ========  ===========  =====  ============  ==================
-01    712d87a    synthesis          -3.59 [1]  -993 [1]  n/a       n/a          n/a    0.64 [2]      r01_lane_count
-02    b63c121    synthesis          -1.22 [1]  -23 [1]   n/a       n/a          n/a    0.68 [2]      r02_synthesis_paths
-03a   712d87a    placement          +0.96      0         n/a       2,845 [3]    n/a    0.79          r03_first_placement
-03b   5e053f0    placement          +0.43      0         +0.33     fails [4]    n/a    0.84          r03_first_placement
-04    1056973    mutant check       n/a        n/a       n/a       n/a          n/a    n/a           r04_mutants
-05    070b657    four-state sim     n/a        n/a       n/a       n/a          n/a    n/a           r05_fourstate
-06a   4314e0f    sign-off (part)    +0.54      0         +0.05     0            0      0.86          r06_whole_signoff
-06b   0e7e6bd    whole sign-off     +0.52      0         +0.09     0            0      0.87          r06_whole_signoff
-07    241d6a6    whole sign-off     +0.60      0         +0.07     0            0      0.86          r07_outline
-08    60a8b73    ECO sign-off       +0.61      0         +0.05     0            0      0.86          r08_eco
-10    01b9556    power analysis     n/a        n/a       n/a       n/a          n/a    n/a           r10_power
-====  =========  =================  =========  ========  ========  ===========  =====  ============  ==================
+====  =========  =================  =========  ========  =========  ===========  =====  ============  ==================
+Run   Commit     Stage reached      WNS (ns)   TNS (ns)  Hold (ns)  Overflow     DRC    Area (mm2)    Record
+====  =========  =================  =========  ========  =========  ===========  =====  ============  ==================
+01    712d87a    synthesis          -3.59 [1]  -993 [1]  n/a        n/a          n/a    0.64 [2]      r01_lane_count
+02    b63c121    synthesis          -1.22 [1]  -23 [1]   n/a        n/a          n/a    0.68 [2]      r02_synthesis_paths
+03a   712d87a    placement          +0.96      0         n/a        2,845 [3]    n/a    0.79          r03_first_placement
+03b   5e053f0    placement          +0.43      0         +0.33      fails [4]    n/a    0.84          r03_first_placement
+04    1056973    mutant check       n/a        n/a       n/a        n/a          n/a    n/a           r04_mutants
+05    070b657    four-state sim     n/a        n/a       n/a        n/a          n/a    n/a           r05_fourstate
+06a   4314e0f    sign-off (part)    +0.54      0         +0.05      0            0      0.86          r06_whole_signoff
+06b   0e7e6bd    whole sign-off     +0.52      0         +0.09      0            0      0.87          r06_whole_signoff
+07    241d6a6    whole sign-off     +0.60      0         +0.07      0            0      0.86          r07_outline
+08    60a8b73    ECO sign-off       +0.61      0         +0.05      0            0      0.86          r08_eco
+09    e46e5ef    grade trial [5]    +0.22      0         +0.05      0            0      0.87          r09_grade_trial
+10    01b9556    power analysis     n/a        n/a       n/a        n/a          n/a    n/a           r10_power
+====  =========  =================  =========  ========  =========  ===========  =====  ============  ==================
 
 Notes:
 
@@ -37,3 +38,6 @@ Notes:
    route of that placement.
 4. Global routing fails at full track capacity in the column gap beside
    the table banks (up to 265% demand).
+5. The 125 MHz grade, timed at 8.0 ns. Run 09 is the trial on the frozen
+   RTL, made from the working tree just ahead of that commit; only sign-off's
+   timing and electrical groups ran on its routed design.

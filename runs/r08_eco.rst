@@ -62,16 +62,16 @@ out with fill, taps, decap and the SRAMs. The ECO changed 126 of the base's
 The figures before and after are given below, from the ECO's own surveys,
 its checks and the sign-off run.
 
-================================  ====================  ====================
+================================  =====================  ====================
 Figure                            Base under ECO limits  ECO
-================================  ====================  ====================
-Setup WNS, ss_100C_1v60 (survey)  +0.507 ns             +0.516 ns
-Hold WNS, ff_n40C_1v95 (survey)   +0.044 ns             +0.046 ns
-Worst data transition, ss         1.299 ns              0.949 ns
-Worst clock transition, ss        0.225 ns              0.251 ns
-Hold-buffer area                  0.395%                0.395%
-Changed instances                 n/a                   126 (0.178%)
-================================  ====================  ====================
+================================  =====================  ====================
+Setup WNS, ss_100C_1v60 (survey)  +0.507 ns              +0.516 ns
+Hold WNS, ff_n40C_1v95 (survey)   +0.044 ns              +0.046 ns
+Worst data transition, ss         1.299 ns               0.949 ns
+Worst clock transition, ss        0.225 ns               0.251 ns
+Hold-buffer area                  0.395%                 0.395%
+Changed instances                 n/a                    126 (0.178%)
+================================  =====================  ====================
 
 The whole sign-off run of ``signoff/pac_eco.toml`` with ``--record`` at
 commit 60a8b73 (build/signoff/eco_full1, 1,811 s with 10 jobs) passed 30
