@@ -387,7 +387,11 @@ grade miss its outline, its timing or the base's behaviour unseen.
        near their wrap, comparing every output at every clock edge. No
        patch was needed, so the grade's RTL is the frozen RTL.
      - ``make grade-patch-checks``, and ``make test-grade-patch-checks``,
-       in which both checks fail on wrong splits of the reject counter
+       in which the module proof fails on both wrong splits of the reject
+       counter and the lockstep run fails on the split that loses its
+       carry. The lockstep run passes the split that lags by one cycle,
+       because the bench reads REJECTS once, long after its last count;
+       only the proof catches that patch (tests/cases/README.rst)
 
 6. Checked without fault
 ========================
