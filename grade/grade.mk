@@ -25,10 +25,14 @@ GRADE_RTL        := $(addprefix $(GRADE_RTL_DIR)/,$(notdir $(GRADE_BASE_RTL)))
 
 # Layout hooks of the grade, sourced by the base's stage scripts. A stage
 # is redone when its hook changes.
+GRADE_POST_FLOORPLAN := grade/post_floorplan.tcl
+GRADE_PIN_TABLE  := grade/base_pins.tsv
 GRADE_PRE_PLACE  := grade/pre_global_place.tcl
 GRADE_POST_CTS   := grade/post_cts.tcl
-GRADE_HOOKS      := PRE_GLOBAL_PLACE_TCL=$(GRADE_PRE_PLACE) POST_CTS_TCL=$(GRADE_POST_CTS)
+GRADE_HOOKS      := POST_FLOORPLAN_TCL=$(GRADE_POST_FLOORPLAN) \
+                    PRE_GLOBAL_PLACE_TCL=$(GRADE_PRE_PLACE) POST_CTS_TCL=$(GRADE_POST_CTS)
 
+$(GRADE_BUILD)/1_floorplan.odb: $(GRADE_POST_FLOORPLAN) $(GRADE_PIN_TABLE)
 $(GRADE_BUILD)/4_global_place.odb: $(GRADE_PRE_PLACE)
 $(GRADE_BUILD)/6_cts.odb: $(GRADE_POST_CTS)
 
@@ -97,6 +101,24 @@ grade-check-power-sources: grade-final
 	@echo "check-power-sources: $(GRADE_SOURCES) matches the grade's routed layout"
 
 # ----------------------------------------------------------------------------
+# The base's pins
+# ----------------------------------------------------------------------------
+
+# The grade places its signal pins from a table of the base's, so that its
+# pin edges and pin order are the base's. The table is written from the
+# base's routed DEF, and the check fails where the two differ.
+GRADE_PINS_WRITER = python3 scripts/pin_table.py --def $(FINAL_DEF) \
+                    --source "the routed DEF of make layout"
+
+.PHONY: grade-pin-table grade-check-pin-table
+grade-pin-table: $(FINAL_DEF)
+	$(GRADE_PINS_WRITER) write --out $(GRADE_PIN_TABLE)
+
+grade-check-pin-table: $(FINAL_DEF)
+	@mkdir -p $(GRADE_BUILD)/pin_table
+	$(GRADE_PINS_WRITER) compare --table $(GRADE_PIN_TABLE) --out $(GRADE_BUILD)/pin_table/base_pins.tsv
+
+# ----------------------------------------------------------------------------
 # Checks of the grade
 # ----------------------------------------------------------------------------
 
@@ -136,7 +158,8 @@ grade-layout-checks: grade-check-clock-tree grade-check-hold-area grade-scan-shi
                      grade-check-idle-power grade-check-power-sources
 
 # Every check runs, and the target fails if any of them failed.
-GRADE_CHECKS     := grade-check-floorplan grade-layout-checks grade-fourstate grade-equiv grade-gate-rules
+GRADE_CHECKS     := grade-check-floorplan grade-check-pin-table grade-layout-checks grade-fourstate \
+                    grade-equiv grade-gate-rules
 
 .PHONY: grade-checks grade-signoff grade-views grade-test
 grade-checks:
@@ -150,7 +173,7 @@ grade-checks:
 grade-test: grade-sources
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/$(GRADE)_bench
 
-grade-signoff: grade-final
+grade-signoff: layout grade-final
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The grade's hand-off views, written and read back as the ECO's are.

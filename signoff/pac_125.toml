@@ -13,6 +13,13 @@ synth = "build/pac_125/synth/pac_synth.v"
 def   = "build/pac_125/eco/final/pac_eco.def"
 gds   = "build/pac_125/eco/final/pac_eco.gds"
 
+# The grade keeps the base's ports, pin edges and pin order, and has an
+# outline, cells and wires of its own. The start is the base's routed DEF.
+[frozen]
+start  = "build/pac/final/pac_final.def"
+keep   = ["ports", "pin_order"]
+reason = "the grade's ports, pin edges and pin order are the base's; its outline and cells are its own"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

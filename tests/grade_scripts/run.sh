@@ -45,6 +45,43 @@ expect_failure unparsed_report "unparsed line" python3 grade/path_classes.py "$o
 printf '# stage 5_place\n' > "$out/empty.rpt"
 expect_failure empty_report "no endpoint" python3 grade/path_classes.py "$out/empty.rpt"
 
+# A pin table with two west pins in each other's place must not match the
+# DEF that it was written from.
+def=$out/pins.def
+cat > "$def" <<'DEF'
+VERSION 5.8 ;
+DESIGN pins ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 100000 200000 ) ;
+PINS 3 ;
+    - a + NET a + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER met3 ( -400 -150 ) ( 400 150 )
+        + PLACED ( 400 50000 ) N ;
+    - b + NET b + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER met3 ( -400 -150 ) ( 400 150 )
+        + PLACED ( 400 60000 ) N ;
+    - c + NET c + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER met2 ( -70 -242 ) ( 70 243 )
+        + PLACED ( 30000 199757 ) N ;
+END PINS
+END DESIGN
+DEF
+python3 scripts/pin_table.py write --def "$def" --source test --out "$out/pins.tsv" > "$out/pins_write.log" 2>&1 \
+    || { echo "test-grade-scripts: FAIL, the pin table of a good DEF was not written"; failed=1; }
+awk -F'\t' 'BEGIN { OFS = "\t" } $1 == "a" { $5 = 60000 } $1 == "b" { $5 = 50000 } { print }' \
+    "$out/pins.tsv" > "$out/pins_swapped.tsv"
+expect_failure swapped_pins "differs from the pins" \
+    python3 scripts/pin_table.py compare --def "$def" --source test --table "$out/pins_swapped.tsv" \
+        --out "$out/pins_again.tsv"
+
+# A pin off every die edge
+sed 's/PLACED ( 400 60000 )/PLACED ( 5000 60000 )/' "$def" > "$out/pins_inside.def"
+expect_failure pin_inside "lies on no die edge" \
+    python3 scripts/pin_table.py write --def "$out/pins_inside.def" --source test --out "$out/pins_inside.tsv"
+
 if [ $failed -ne 0 ]; then
     echo "test-grade-scripts: FAIL"
     exit 1
