@@ -15,6 +15,7 @@ GRADE_SDC_FUNC   := constraints/pac_125_func.sdc
 GRADE_SDC_SHIFT  := constraints/pac_125_shift.sdc
 GRADE_CONFIG     := signoff/$(GRADE).toml
 GRADE_SETTINGS   := grade/settings.tcl
+GRADE_PERIOD_NS  := 8.0
 GRADE_ECO_SETTINGS := grade/eco_settings.tcl
 GRADE_PATCHES    := $(sort $(wildcard grade/rtl/*.patch))
 GRADE_RTL_DIR    := $(GRADE_BUILD)/rtl
@@ -144,8 +145,10 @@ grade-check-hold-area: grade-sources
 grade-scan-shift-sim: grade-sources
 	$(GRADE_MAKE) $(GRADE_ON_ECO) scan-shift-sim
 
+# The bench runs its clock at the grade's period, so that busy and idle power
+# are those of 125 MHz; the windows follow the bench's own marks.
 grade-check-idle-power: grade-sources
-	$(GRADE_MAKE) $(GRADE_ON_ECO) check-idle-power
+	$(GRADE_MAKE) $(GRADE_ON_ECO) SIM="$(SIM) +period_ns=$(GRADE_PERIOD_NS)" check-idle-power
 
 grade-equiv: grade-sources
 	$(GRADE_MAKE) equiv-synth equiv-eco
@@ -176,9 +179,14 @@ grade-test: grade-sources
 grade-signoff: layout grade-final
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# The grade's hand-off views, written and read back as the ECO's are.
+# The grade's hand-off views, written and read back as the ECO's are. In the
+# top make, `make views` writes them after the base's and the ECO's.
 grade-views: grade-sources
 	$(GRADE_MAKE) views-eco
+
+ifneq ($(BUILD),$(GRADE_BUILD))
+views: grade-views
+endif
 
 # ----------------------------------------------------------------------------
 # RTL patches
