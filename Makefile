@@ -116,9 +116,9 @@ model:
 
 # Every revision: the base to GDS, the next stepping's ECO on it, and the
 # 125 MHz grade. For each, the whole sign-off run first, then the project's
-# own checks of what it does not measure, then the hand-off views. Every one
-# runs, and the target fails if any of them failed. `make release` adds the
-# release bars of the sign-off command.
+# own checks of what it does not measure; then the hand-off views of all
+# three. Every one runs, and the target fails if any of them failed.
+# `make release` adds the release bars of the sign-off command.
 PROJECT_CHECKS := check-floorplan layout-checks fourstate equiv gate-rules
 ECO_CONFIG     := signoff/$(TOP)_eco.toml
 SIGNOFF_FLAGS  ?=
@@ -144,10 +144,9 @@ signoff: synth layout eco grade-final
 	for check in $(ECO_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory grade-signoff || failed="$$failed signoff:grade"; \
 	$(MAKE) --no-print-directory grade-checks || failed="$$failed grade-checks"; \
-	$(MAKE) --no-print-directory grade-views || failed="$$failed grade-views"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make signoff: the base, the ECO and the 125 MHz grade pass"
 
