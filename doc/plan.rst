@@ -776,8 +776,21 @@ constant by case analysis, so no repair sees the transitions of its tree. A
 hook after the clock tree (``grade/post_cts.tcl``) therefore frees the test
 inputs, repairs transitions to 0.9 ns and repairs setup and hold once more.
 The routed grade then takes the two ECO rounds of the next stepping, run
-with the grade's constraints, which mend the transitions that routing and
-the antenna diodes leave. The closure's sign-off figures, its tree and its
+from copies of their scripts with the grade's constraints, which mend the
+transitions that routing and the antenna diodes leave. The rounds' own
+extraction read one 0.31 pF net 15% faster than sign-off's, so in the grade
+they repair every pin over 85% of the 1.0 ns limit, where the base's ECO
+takes those over 95%.
+
+With that threshold the second round's new wires ran through the west end
+of channel A, where the placer had filled the mouth between the SRAMs'
+control pins and the bank port bands with logic, and global routing asked
+up to 136% of the tracks. Before global placement a hook
+(``grade/pre_global_place.tcl``) puts a soft blockage over the west mouth
+of channels A and B, from the west strip to the first data pin, and the
+grade then routed without a congestion warning.
+
+The closure's candidates, its sign-off figures, its tree and its
 transitions are kept in its run record (see ``runs/r11_grade_closure``).
 
 7.4 Outline
@@ -810,9 +823,18 @@ Channel                 (2,652.00 - 20 - 5 x 416.54 - 2 x 20) / 3   169.8 um
 ======================  ==========================================  ======================
 
 The die is 0.3% larger than the base's. The base's scripts place the macro
-rows, regions, pins and grid of sections 4.2 to 4.5 on this core, with the
-pins on the base's edges in the base's order, and no channel is planned
-above 65% density. The die joins the grade's locked limits as a goal once
+rows, regions, pins and grid of sections 4.2 to 4.5 on this core, and no
+channel is planned above 65% density. The base's pin placement follows the
+netlist and the die, and in the grade's die it gave another order to 148
+pins. A hook after the floorplan (``grade/post_floorplan.tcl``) therefore
+moves every signal pin to its place in the base, read from a table written
+from the base's routed DEF (``grade/base_pins.tsv``, ``make
+grade-pin-table``). West pins keep their offset from the clock pin, which
+both floorplans put at the die's middle, and north and south pins their
+distance from the west edge, so the grade's pins have the base's edges and
+order. ``make grade-check-pin-table`` fails where the table differs from the
+base's layout, and sign-off's frozen check compares the grade's ports and
+pin order with the base's routed DEF. The die joins the grade's locked limits as a goal once
 its netlist is settled. The routed utilization and densities of the closure
 are kept in its run record (see ``runs/r11_grade_closure``).
 
@@ -835,6 +857,10 @@ every patch in ``grade/rtl/`` applied, and a patch that does not apply
 exactly stops the build. Its flow is a copy of the base's layout scripts
 with ``grade/settings.tcl`` appended to the copy of the common settings, so
 a value set there replaces the base's and the stage scripts run unchanged.
+The ECO's scripts and make include are copied the same way, with
+``grade/eco_settings.tcl`` appended and the grade's constraints named in
+place of the ECO's, and the grade's hooks after the floorplan, before global
+placement and after the clock tree are passed to the stage scripts.
 The base's files are read, never written, so the base and the ECO revision
 build exactly as released.
 
@@ -847,6 +873,7 @@ Target                              Result
 ``make grade-layout``               the routed grade, with the hook after the clock tree
 ``make grade-final``                the routed grade after the two ECO rounds
 ``make grade-check-floorplan``      routed utilization 55 +/- 1%, densities, macros and chains
+``make grade-check-pin-table``      the base's pin table against the base's routed DEF
 ``make grade-check-clock-tree``     insertion, skew and slew of the tree, both modes, every corner
 ``make grade-checks``               every layout, simulation and equivalence check of the grade
 ``make grade-signoff``              the whole sign-off run of the grade
