@@ -19,6 +19,26 @@ pac,setup_slack_ns,0.602413
 pac,synth_cells,60022
 pac,timed_endpoints,62875
 pac,wire_length_um,3.88128e+06
+pac_125,bench_idle_end_ns,125680
+pac_125,bench_idle_start_ns,122680
+pac_125,bench_lanes,5
+pac_125,bench_latency_cycles,2705
+pac_125,bench_line_interval_cycles,3476
+pac_125,cell_area_um2,880598
+pac_125,core_area_um2,4.68693e+06
+pac_125,die_area_um2,4.77951e+06
+pac_125,excepted_endpoints,1622
+pac_125,exceptions,14
+pac_125,hold_slack_ns,0.062247
+pac_125,latency_over_correlation_cycles,285
+pac_125,line_interval_over_correlation_cycles,1056
+pac_125,max_delays_ns,48
+pac_125,period_ns,8
+pac_125,power_mw,223.44
+pac_125,setup_slack_ns,0.25175
+pac_125,synth_cells,61277
+pac_125,timed_endpoints,62881
+pac_125,wire_length_um,4.10703e+06
 pac_eco,bench_idle_end_ns,156040
 pac_eco,bench_idle_start_ns,153040
 pac_eco,bench_lanes,5
