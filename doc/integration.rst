@@ -24,10 +24,13 @@ The block is delivered in two revisions. The base revision is taped out in
 the chip's current stepping. The ECO revision is for the next stepping,
 whose constraints carry the foundry's aging guard band. Both have the same
 outline, pins, power grid and logic, so sections 1 to 5 hold for both, and
-section 6 gives the views of each and what differs between them.
+section 6 gives the views of each and what differs between them. A 125 MHz
+grade of the block, ``pac_125``, is a tape-out of its own with a slightly
+larger die; section 8 gives what differs for it. It is signed off but is
+not yet a release.
 
-Figures here are planned values, except the power and drop of section 4.2,
-which are measured. Other measured figures are reported with the runs and in
+Figures here are planned values, except the power and drop of section 4.2
+and the grade's figures in section 8, which are measured. Other measured figures are reported with the runs and in
 the README.
 
 1. Pins
@@ -370,3 +373,107 @@ A revision is signed off only when the command ends with ``SIGNOFF PASS``
 and the project's own checks pass. Any target not yet met is listed in
 ``signoff/pending`` with its figure, and the README then states that the
 block is not signed off.
+
+8. 125 MHz grade
+================
+
+8.1 What stays and what changes
+-------------------------------
+
+The grade ``pac_125`` has the base's function, cycle timing, ports, pin
+edges and pin order, scan chains and resets, so sections 1, 3 and 5 hold for
+it. It runs ``clk`` at 125 MHz and carries the next stepping's guard band,
+and its outline, cells and wires are its own. The figures below are measured
+on its routed layout by the whole sign-off run at commit 9bde793 and the
+project's checks of ``make grade-checks`` on the same layout, as the README
+lists them.
+
+===============================  =========================  ============================================
+Item                             Base                       Grade
+===============================  =========================  ============================================
+``clk``, functional mode         100 MHz                    125 MHz (8.0 ns)
+``reg_clk``; shift mode          25 MHz; 20 MHz both        the base's
+Hold uncertainty                 0.04 ns                    0.06 ns
+Maximum transition, every net    1.5 ns                     1.0 ns, clock nets included
+Die                              1,785.26 x 2,668.32 um     1,787.56 x 2,673.76 um (4.780 mm2)
+Core                             1,765.0 x 2,646.6 um       1,767.32 x 2,652.00 um
+Pin edges and order              section 1                  the base's; west pins 2.72 um higher
+Power grid                       section 4.1                the same pitches and offsets on the grade's
+                                                            core; strap positions from its LEF
+Logic                            the RTL's                  the same RTL, proved equal to it
+===============================  =========================  ============================================
+
+Every pin keeps the base's edge, layer and order. North and south pins lie
+at the base's distance from the west edge. West pins keep their distance
+from ``clk``, which lies at the middle of the west edge in both, so each is
+2.72 um higher than in the base. The chip takes the exact places from the
+grade's LEF.
+
+8.2 Clocks and budgets
+----------------------
+
+The outside delays at the pins are the base's (section 2.2), so the chip's
+budgets do not change. Inside the block they leave 3.7 ns for the stream,
+3.2 ns for the corrections and 2.2 ns for ``frame_start``, which the grade
+meets. The project's clock-tree check over every sink of ``clk``, the SRAM
+clock pins included, measures 3.807 ns of insertion and 0.342 ns of skew at
+ss_100C_1v60, and the tree's slew is at most 0.249 ns at any corner. The
+port budgets count from the mean clock arrival at the block's registers, as
+in the base: 3.693 ns at ss_100C_1v60, 2.066 ns at tt_025C_1v80 and
+1.400 ns at ff_n40C_1v95. The chip balances its tree to those arrivals.
+
+In the next stepping's guard band the timing views limit every input to
+1.0 ns of transition, so the chip must drive the grade's inputs within
+1.0 ns.
+
+8.3 Power and drop
+------------------
+
+The grade's power was measured at tt_025C_1v80 with ``clk`` at 8 ns and the
+testbench's sustained workload at L = 5. Every SRAM figure rests on the
+SRAM's typical-only view and is an estimate.
+
+============================================  ==========  ==================================
+Figure                                        Grade       Run
+============================================  ==========  ==================================
+Block, full load                              223.4 mW    sign-off at commit 9bde793
+SRAMs within the full load                    80.6 mW     sign-off at commit 9bde793
+Clock network within the full load            35.9 mW     sign-off at commit 9bde793
+Flops within the full load                    65.0 mW     sign-off at commit 9bde793
+Logic within the full load                    42.0 mW     sign-off at commit 9bde793
+Standard cells, busy                          152.8 mW    idle-power check at 8 ns
+SRAMs, busy, from their view                  32.6 mW     idle-power check at 8 ns
+Standard cells, idle with the clock running   4.09 mW     idle-power check at 8 ns
+SRAMs, idle                                   0.18 mW     idle-power check at 8 ns
+============================================  ==========  ==================================
+
+Counted as sign-off counts the SRAMs, with 5 mW each on top of their view's
+busy figure at 125 MHz (Hearst-PAC Design Plan, section 7.5), the busy
+window takes 152.8 + 32.6 + 50 = 235 mW, or 131 mA at 1.8 V, and the chip's
+supply must be budgeted for that. In idle with the clock running the grade
+takes about 4.3 mW. The static drop at the strap ends, fed where the chip
+joins them (``signoff/pac_125.sources.toml``, written from the grade's
+routed layout), is 5.84 mV (0.32%) on ``VDD`` and 6.09 mV (0.34%) on
+``VSS``.
+
+8.4 Views
+---------
+
+``make views`` writes and reads back the grade's views after the base's and
+the ECO's, and ``make grade-views`` writes them alone. They are written from
+the grade's final database, ``build/pac_125/eco/6_finish.odb``, with
+``constraints/pac_125_func.sdc`` and ``constraints/pac_125_shift.sdc``, into
+``build/pac_125/eco/views/``, under the same file names as the sets of
+section 6 and by the same sessions, one corner each, and read back by the
+checks of section 6.5 but the comparison of abstracts, since the grade's
+outline differs.
+
+8.5 Sign-off
+------------
+
+The grade's configuration is ``signoff/pac_125.toml``. It includes the
+locked targets in ``signoff/pac_125.limits.toml`` and the feed points in
+``signoff/pac_125.sources.toml``, and compares the grade's ports and pin
+order with the base's routed DEF. Its die becomes a locked goal once the
+grade is accepted. ``make signoff`` builds the grade and runs its whole
+sign-off and its project checks after the base's and the ECO's.
