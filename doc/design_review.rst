@@ -357,7 +357,8 @@ grade miss its outline, its timing or the base's behaviour unseen.
      - the trial's growth, 1.325 to the routed design and 55.2% in the
        base's outline (run 09, ``r09_grade_trial``), and the floorplan
        check on the grade's routed design, 55 +/- 1%
-       (``make grade-check-floorplan``)
+       (``make grade-check-floorplan``), which reads 55.3% on the closed
+       grade (run 11, ``r11_grade_closure``)
    * - G2
      - Useful skew for the loops. Estimated from the base's routed slacks at
        8 ns, the divider step stood at -1.48 ns, the fit accumulator at
@@ -373,7 +374,9 @@ grade miss its outline, its timing or the base's behaviour unseen.
        and the counters, and every class met 8 ns, so neither was used.
      - the trial's worst paths by class (run 09, ``r09_grade_trial``), and
        the project's skew measurement on the grade
-       (``make grade-check-clock-tree``)
+       (``make grade-check-clock-tree``), 0.342 ns over every sink on the
+       closed grade, where every class met 8 ns with no skew borrowed
+       (run 11, ``r11_grade_closure``)
    * - G3
      - An unchecked grade patch. A reject counter split into two
        halves with a registered carry lags by one cycle after each wrap of
