@@ -27,6 +27,7 @@ Run   Commit     Stage reached      WNS (ns)   TNS (ns)  Hold (ns)  Overflow    
 08    60a8b73    ECO sign-off       +0.61      0         +0.05      0            0      0.86          r08_eco
 09    e46e5ef    grade trial [5]    +0.22      0         +0.05      0            0      0.87          r09_grade_trial
 10    01b9556    power analysis     n/a        n/a       n/a        n/a          n/a    n/a           r10_power
+11    9bde793    grade close [5]    +0.25      0         +0.06      0            0      0.88          r11_grade_closure
 ====  =========  =================  =========  ========  =========  ===========  =====  ============  ==================
 
 Notes:
@@ -40,4 +41,5 @@ Notes:
    the table banks (up to 265% demand).
 5. The 125 MHz grade, timed at 8.0 ns. Run 09 is the trial on the frozen
    RTL, made from the working tree just ahead of that commit; only sign-off's
-   timing and electrical groups ran on its routed design.
+   timing and electrical groups ran on its routed design. Run 11 is the
+   closed grade, signed off in two whole runs.
