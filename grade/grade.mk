@@ -102,6 +102,23 @@ grade-check-power-sources: grade-final
 	@echo "check-power-sources: $(GRADE_SOURCES) matches the grade's routed layout"
 
 # ----------------------------------------------------------------------------
+# Paths by class
+# ----------------------------------------------------------------------------
+
+# Setup endpoints under 2.0 ns of slack on the grade's final database, with
+# the closing rounds' extraction at the slow corner, by unit.
+GRADE_PATHS      := $(GRADE_BUILD)/paths_final.rpt
+
+.PHONY: grade-path-classes
+grade-path-classes: grade-final
+	RESULTS_DIR=$(GRADE_ECO_DIR) SRAM_LIB=$(GRADE_BUILD)/synth/$(SRAM)_TT_1p8V_25C.lib \
+	PATHS_STAGE=6_finish PATHS_SDC=$(GRADE_SDC_FUNC) \
+	PATHS_SPEF=$(GRADE_ECO_DIR)/after/parasitics/ss_100C_1v60.spef PATHS_OUT=$(GRADE_PATHS) THREADS=4 \
+	    $(call place_and_route,grade/path_classes.tcl,$(GRADE_BUILD)/paths_final.log) > /dev/null \
+	    || { tail -n 20 $(GRADE_BUILD)/paths_final.log; exit 1; }
+	python3 grade/path_classes.py $(GRADE_PATHS)
+
+# ----------------------------------------------------------------------------
 # The base's pins
 # ----------------------------------------------------------------------------
 
