@@ -8,7 +8,9 @@ interpolates each peak to 1/16 sample, integrates the neighbour differences
 across the aperture, removes mean and slope, and adds the scaled profile into
 a 32-sector by 64-element correction table. The updated sector is streamed
 back to the front end for the next firing. The block `pac` is one flat level
-in sky130hd at 100 MHz with ten 512x32 SRAMs.
+in sky130hd at 100 MHz with ten 512x32 SRAMs. A 125 MHz grade of the same
+block, `pac_125`, is built beside it and signed off; it is not yet a
+release.
 
 ![Routed layout of the base](runs/pac_layout.png)
 
@@ -83,22 +85,23 @@ transitions and 9 cells of antenna repair.
 ### Clock tree and power of each revision
 
 The clock tree and the power of each revision are given below, one column
-for each. Insertion and skew are those of the project's clock-tree check
-over every sink of `clk`, the SRAM clock pins included, to which the limits
-apply. The sign-off command's figures over the registers alone follow on
-their own lines.
+for each, with the 125 MHz grade beside them (its own section follows).
+Insertion and skew are those of the project's clock-tree check over every
+sink of `clk`, the SRAM clock pins included, to which the limits apply. The
+sign-off command's figures over the registers alone follow on their own
+lines.
 
-| Target | Limit | Base | ECO |
-|---|---|---|---|
-| Clock insertion, clk, every sink, ss [3] | <= 4.5 ns | 3.910 ns | 4.063 ns |
-| Clock skew, clk, every sink, ss [3] | <= 0.6 ns | 0.435 ns | 0.447 ns |
-| Clock insertion, clk, registers, ss (sign-off) | | 3.881 ns | 3.877 ns |
-| Clock skew, clk, registers, ss (sign-off) | | 0.378 ns | 0.382 ns |
-| Clock pin slew, tt (sign-off) | <= 150 ps | 97.5 ps | 97.5 ps |
-| Power, full load, tt (sign-off) [4] | | 177.0 mW | 177.0 mW |
-| Standard-cell power, busy, tt [5] | | 120.9 mW | 119.5 mW |
-| Standard-cell power, idle, tt [5] | | 3.51 mW | 3.49 mW |
-| Idle standard-cell power / busy [5] | <= 15% | 2.9% | 2.9% |
+| Target | Limit | Base | ECO | Grade, 125 MHz [6] |
+|---|---|---|---|---|
+| Clock insertion, clk, every sink, ss [3] | <= 4.5 ns | 3.910 ns | 4.063 ns | 3.807 ns |
+| Clock skew, clk, every sink, ss [3] | <= 0.6 ns | 0.435 ns | 0.447 ns | 0.342 ns |
+| Clock insertion, clk, registers, ss (sign-off) | | 3.881 ns | 3.877 ns | 3.693 ns |
+| Clock skew, clk, registers, ss (sign-off) | | 0.378 ns | 0.382 ns | 0.395 ns |
+| Clock pin slew, tt (sign-off) | <= 150 ps | 97.5 ps | 97.5 ps | 100.3 ps |
+| Power, full load, tt (sign-off) [4] | | 177.0 mW | 177.0 mW | 223.4 mW |
+| Standard-cell power, busy, tt [5] | | 120.9 mW | 119.5 mW | 152.8 mW |
+| Standard-cell power, idle, tt [5] | | 3.51 mW | 3.49 mW | 4.09 mW |
+| Idle standard-cell power / busy [5] | <= 15% | 2.9% | 2.9% | 2.7% |
 
 [1] Fed at the west and east end of every met5 strap, where the chip joins
 them (signoff/pac.sources.toml). Power and drop rest on the SRAM's
@@ -127,6 +130,12 @@ and the ECO's from run 10 (runs/r10_power.rst), which reads the ECO's
 typical extraction by sign-off's rules. On that extraction the base reads
 119.4 mW and 3.49 mW.
 
+[6] The grade's figures come from its whole sign-off run with `--record` at
+commit 9bde793 and its checks of `make grade-checks` on the same layout
+(runs/r11_grade_closure.rst). Its clock-tree check reads each corner's
+extraction by sign-off's rules, and its power is measured with `clk` at
+8 ns, the bench's clock in the idle-power check included.
+
 ### Open items
 
 - Power and static drop rest on the SRAM's typical-only Liberty view, so
@@ -141,6 +150,70 @@ typical extraction by sign-off's rules. On that extraction the base reads
   2,706 cycles); the Interface Specification, section 2.7, states it.
 - Nothing stands in signoff/pending or tb/pending.
 
+## 125 MHz grade
+
+The grade `pac_125` runs the same RTL, with no patch, with `clk` at 8.0 ns
+and the next stepping's guard band: 60 ps of hold uncertainty and 1.0 ns of
+transition on every net, clock nets included. Its ports, pin edges and pin
+order are the base's, and its 3:2 outline is sized from its own routed
+cells to 55% utilization. It is built and closed by `make grade-final` in
+build/pac_125: the base's flow with the grade's constraints, settings and
+hooks, then the next stepping's two ECO rounds with the grade's
+constraints (Hearst-PAC Design Plan, section 7).
+
+**Status: signed off, not a release.** The whole sign-off run of
+signoff/pac_125.toml with `--record` at commit 9bde793 ended SIGNOFF PASS
+with 30 checks, and the second whole run at commit 13646fd, which compared
+the record, ended SIGNOFF PASS with 31 checks. The project's checks of `make grade-checks`
+pass on the same layout. The die is not yet among the grade's locked
+limits; it is given below.
+
+![Routed layout of the 125 MHz grade](runs/pac_125_layout.png)
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Period of clk | 8.0 ns | 8.0 ns, met | sign-off, 9bde793 |
+| Setup slack, both modes, all corners | >= 0 | +0.252 ns (ss_100C_1v60) | sign-off, 9bde793 |
+| Hold slack with 0.06 ns uncertainty | >= 0 | +0.062 ns (ff_n40C_1v95) | sign-off, 9bde793 |
+| Maximum transition, clock nets included | 1.0 ns | no pin over, at every corner | sign-off, 9bde793 |
+| Clock insertion, every sink, ss | <= 4.5 ns | 3.807 ns | clock-tree check, 9bde793 |
+| Clock skew, every sink, ss | <= 0.6 ns | 0.342 ns | clock-tree check, 9bde793 |
+| Clock-tree slew, ss / tt / ff, both modes | <= 1.0 ns | 0.249 / 0.145 / 0.100 ns | clock-tree check, 9bde793 |
+| Hold-buffer area | < 2% | 0.369% (733 buffers) | hold-area check, 9bde793 |
+| Utilization, routed (plan's definition) | 55% +/- 1 | 55.3% | floorplan check, 9bde793 |
+| Region density | <= 65% | 62.9% west strip, 59.2% channel C at most | floorplan check, 9bde793 |
+| Die area | to be added to the limits | 4.780 mm2 (1,787.56 x 2,673.76 um) | sign-off, 9bde793 |
+| Pin edges and order | the base's | the base's | sign-off frozen, 9bde793 |
+| Static drop per rail, fed at the strap ends [1] | <= 3% | 0.34% (6.09 mV) | sign-off, 9bde793 |
+| Power, full load, tt [1] | | 223.4 mW | sign-off, 9bde793 |
+| Idle standard-cell power / busy | <= 15% | 2.7% (4.09 of 152.8 mW) | idle-power check, 9bde793 |
+| Line interval - 12,100/L, latency - 12,100/L | <= 1,475, <= 375 cycles | 1,056 and 285 | sign-off, 9bde793 |
+| Mutants, all modules / control | 85%, 70% | 28 of 30, 18 of 20 | sign-off, 9bde793 |
+| Equivalence to RTL | proved | proved (synthesized and final) | sign-off and equivalence check, 9bde793 |
+| Scan shift through every chain | pass | 14 chains, 15,460 flops | scan shift simulation, 9bde793 |
+| Four-state simulation, gate rules | pass | pass | make grade-checks, 9bde793 |
+| Cells, synthesized / as placed | 140,000 planned | 61,277 / 75,565 | sign-off, 9bde793 |
+
+Its hand-off views are written and read back by `make views` and
+`make grade-views` (Hearst-PAC Integration Notes, section 8.4). Every loop
+that the plan expected to miss 8 ns met it after layout repair,
+so no RTL patch and no useful skew was used; the patch checks stand ready
+and are seen to fail on wrong patches (`make test-grade-patch-checks`).
+The base and its ECO build byte-identical to release 1.0
+(runs/r11_grade_closure.rst, section 5).
+
+Open for the grade:
+
+- The die joins the grade's locked limits once it is accepted; until then
+  the sign-off run has no die goal for it.
+- The SRAM figures, and with them power, drop and the timing of paths at
+  the SRAMs, rest on the SRAM's typical-only view and are estimates.
+- The closing rounds read some nets up to 15% faster than sign-off, which
+  their 0.85 ns threshold allows for.
+- The lockstep run of the patch checks misses a one-cycle lag of REJECTS;
+  only the module proof catches it.
+- Mutants 22 and 95 survive as in the base.
+
 ## Documents
 
 | Document | Contents |
@@ -148,7 +221,7 @@ typical extraction by sign-off's rules. On that extraction the base reads
 | doc/interface.rst | ports, stream formats, registers, arithmetic, ordering, resets |
 | doc/plan.rst | structure, slot schedule, clocks, floorplan, budgets |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
-| doc/integration.rst | notes for chip integration and the hand-off views of both revisions |
+| doc/integration.rst | notes for chip integration and the hand-off views of every revision and the grade |
 | runs/ | run table and records of the runs that decided something |
 | tools/README.rst | the tools that run each step and their versions |
 
@@ -165,18 +238,36 @@ The test command is
 which runs the sign-off command's lock, design and bench checks on the RTL.
 `make synth` and `make layout` build the netlist and the routed base with its
 GDS under build/, and `make eco` runs the next stepping's ECO on it.
-`make views` writes and reads back the hand-off views of both revisions.
-`make signoff` rebuilds both revisions and runs the whole sign-off and the
-project's own checks of each, and `make release` does the same with the
-release bars. `.ci/run` is what continuous integration runs.
+`make views` writes and reads back the hand-off views of the base, the ECO
+and the 125 MHz grade. `make signoff` rebuilds all three and runs the whole
+sign-off and the project's own checks of each, and `make release` does the
+same with the release bars. `.ci/run`
+is what continuous integration runs; it carries the grade through routing,
+its closing rounds, its layout checks and its equivalence proof.
 
-The two whole sign-off runs of `make signoff` and `make release` run one
-after the other, and each takes `SIGNOFF_CORES` jobs, 2 by default. The
-gate rules take the same count. It is set on make's command line, for
-example `make release SIGNOFF_CORES=10`. The times measured from a clean
-checkout on a 15-core machine are listed below.
+The grade is built by the base's rules in build/pac_125: `make grade-TARGET`
+runs `TARGET` for it, so `make grade-final` routes and closes it,
+`make grade-checks` runs its project checks, `make grade-signoff` its whole
+sign-off and `make grade-views` its hand-off views (Hearst-PAC Design Plan, section 7.6).
+
+The whole sign-off runs of `make signoff` and `make release` run one after
+the other, and each takes `SIGNOFF_CORES` jobs, 10 by default. The gate
+rules take the same count. It is set on make's command line, for example
+`make signoff SIGNOFF_CORES=4`. The times measured from a clean checkout on
+a 15-core machine are listed below.
 
 | Run | Commit | Jobs | Whole command | Each whole sign-off run |
 |---|---|---|---|---|
-| `make signoff` | af1470b | 2 (default) | 178 min | about 75 min |
+| `make signoff` | af1470b | 2 (then the default) | 178 min | about 75 min |
 | `make release SIGNOFF_CORES=10`, release run | 01b9556 | 10 | 78 min | 27 min base, 26 min ECO |
+| `signoff run signoff/pac_125.toml -j 10 --record`, grade | 9bde793 | 10 | | 24 min, with the grade's checks beside it |
+| `signoff run signoff/pac_125.toml -j 10`, grade | 13646fd | 10 | | 22 min |
+
+`make signoff` now adds the grade's build (about 5 minutes from synthesis
+to its closing rounds), its whole sign-off run (22 to 24 minutes with 10
+jobs) and its checks (20 minutes with a sign-off run beside them) to the two
+release runs; it has not
+been run end to end with the grade.
+
+The tools that run each step, and their versions, are listed in
+tools/README.rst.
