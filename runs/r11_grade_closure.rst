@@ -179,6 +179,13 @@ and netlist of the base and the ECO's final DEF and netlist are
 byte-identical between the two, and each GDS is identical apart from the
 dates of its library and structure records.
 
+Whole sign-off runs of both on those layouts after the grade's changes
+ended SIGNOFF PASS: the base at commit 425fc8f with 30 checks
+(build/signoff/base_full5, setup +0.602 ns, hold +0.072 ns, 176.97 mW) and
+the ECO at commit 63537bc with 31 checks, its frozen check included
+(build/signoff/eco_full5, setup +0.606 ns, hold +0.049 ns, 177.01 mW), the
+figures of release 1.0.
+
 6. Second whole run
 ===================
 

@@ -200,7 +200,10 @@ that the plan expected to miss 8 ns met it after layout repair,
 so no RTL patch and no useful skew was used; the patch checks stand ready
 and are seen to fail on wrong patches (`make test-grade-patch-checks`).
 The base and its ECO build byte-identical to release 1.0
-(runs/r11_grade_closure.rst, section 5).
+(runs/r11_grade_closure.rst, section 5), and their whole sign-off runs after
+the grade's changes, at commits 425fc8f and 63537bc, ended SIGNOFF PASS with
+30 and 31 checks and the release's figures: setup +0.602 and +0.606 ns, hold
++0.072 and +0.049 ns, 177.0 mW.
 
 Open for the grade:
 
@@ -243,7 +246,10 @@ and the 125 MHz grade. `make signoff` rebuilds all three and runs the whole
 sign-off and the project's own checks of each, and `make release` does the
 same with the release bars. `.ci/run`
 is what continuous integration runs; it carries the grade through routing,
-its closing rounds, its layout checks and its equivalence proof.
+its closing rounds, its layout checks and its equivalence proof. From a
+clean clone of commit 63537bc with an empty HOME it passed its 39 steps in
+25 minutes, 8 of them for the grade, with a sign-off run sharing the
+machine.
 
 The grade is built by the base's rules in build/pac_125: `make grade-TARGET`
 runs `TARGET` for it, so `make grade-final` routes and closes it,
