@@ -266,14 +266,17 @@ a 15-core machine are listed below.
 |---|---|---|---|---|
 | `make signoff` | af1470b | 2 (then the default) | 178 min | about 75 min |
 | `make release SIGNOFF_CORES=10`, release run | 01b9556 | 10 | 78 min | 27 min base, 26 min ECO |
+| `make signoff`, base, ECO and grade | 5d93d79 | 10 (default) | 94 min | 19 to 22 min of DRC in each |
 | `signoff run signoff/pac_125.toml -j 10 --record`, grade | 9bde793 | 10 | | 24 min, with the grade's checks beside it |
 | `signoff run signoff/pac_125.toml -j 10`, grade | 13646fd | 10 | | 22 min |
 
-`make signoff` now adds the grade's build (about 5 minutes from synthesis
-to its closing rounds), its whole sign-off run (22 to 24 minutes with 10
-jobs) and its checks (20 minutes with a sign-off run beside them) to the two
-release runs; it has not
-been run end to end with the grade.
+`make signoff` with the grade, from a clean clone of commit 5d93d79 with an
+empty HOME and the default of 10 jobs, built all three, ran their whole
+sign-off runs (SIGNOFF PASS for the base, the ECO and the grade, with 29, 30
+and 30 checks; the lock reads not applicable outside the project's tree), the
+project's checks and the views of all three, and ended with every part
+passing in 94 minutes (runs/signoff/make_signoff_excerpt.txt). DRC, the
+slowest check, took 19 to 22 minutes of each sign-off run.
 
 The tools that run each step, and their versions, are listed in
 tools/README.rst.
