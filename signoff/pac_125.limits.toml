@@ -7,7 +7,7 @@
 # maximum transition 1.0 ns on every net). The register port and scan shift
 # clocks, the port delays outside the block, the pin edges and the 3:2
 # outline at 55% utilization are the base's. The grade's die follows from
-# its own routed cells and joins these limits once its netlist is settled.
+# its own routed cells.
 
 kind  = "block"
 kit   = "sky130hd"
@@ -105,3 +105,16 @@ max    = 1475
 figure = "latency_over_correlation_cycles"
 value  = "bench_latency_cycles - 12100 / bench_lanes"
 max    = 375
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# A die of about 1,788 x 2,674 um holds the grade's routed standard-cell
+# area (906,861 um2 with taps) at 55% of the core less each SRAM and its
+# 10 um halo. The bounds lie about one point of utilization either side.
+
+[[goal]]
+figure = "die_area_um2"
+min    = 4760000
+max    = 4820000
