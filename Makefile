@@ -114,6 +114,17 @@ model:
 	@test -f model/pac_model.py || { echo "make: model/pac_model.py is missing" >&2; exit 1; }
 	python3 model/pac_model.py --self-test
 
+# Report excerpts in runs/signoff are committed, so they must name no path
+# outside the repository.
+EXCERPTS       := $(wildcard runs/signoff/*.txt)
+
+.PHONY: check-excerpts test-check-excerpts
+check-excerpts:
+	python3 scripts/check_excerpts.py $(EXCERPTS)
+
+test-check-excerpts:
+	bash tests/check_excerpts/run.sh build/test_check_excerpts $(EXCERPTS)
+
 # Every revision: the base to GDS, the next stepping's ECO on it, and the
 # 125 MHz grade. For each, the whole sign-off run first, then the project's
 # own checks of what it does not measure; then the hand-off views of all
