@@ -27,7 +27,7 @@ Run   Commit     Stage reached      WNS (ns)   TNS (ns)  Hold (ns)  Overflow    
 08    60a8b73    ECO sign-off       +0.61      0         +0.05      0            0      0.86          r08_eco
 09    e46e5ef    grade trial [5]    +0.22      0         +0.05      0            0      0.87          r09_grade_trial
 10    01b9556    power analysis     n/a        n/a       n/a        n/a          n/a    n/a           r10_power
-11    9bde793    grade close [5]    +0.25      0         +0.06      0            0      0.88          r11_grade_closure
+11    9bde793    grade close [5]    +0.25      0         +0.06      0 [6]        0      0.88          r11_grade_closure
 ====  =========  =================  =========  ========  =========  ===========  =====  ============  ==================
 
 Notes:
@@ -43,3 +43,12 @@ Notes:
    RTL, made from the working tree just ahead of that commit; only sign-off's
    timing and electrical groups ran on its routed design. Run 11 is the
    closed grade, signed off in two whole runs.
+6. Gcell edges over capacity at the end of the route stage's global
+   route, which stops the stage if any remain. The router also gives the
+   share of gcells whose demand exceeds 100% of what it expects detailed
+   routing to fill. Read from the route logs, the base's layout, which
+   builds byte-identical to release 1.0, had 0 overflowed edges (15,749 in
+   the first routes) and 5.5% of its gcells above full. The grade of run
+   11 had 0 overflowed edges (16,988 in the first routes) and 9.5% above
+   full, at most 121% at (455, 2042) um. Run 11, section 4, gives both
+   measures and the grade's routing margin, which is open.

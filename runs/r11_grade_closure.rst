@@ -39,7 +39,7 @@ c7      soft blockages at the west mouths of channels A and    no congestion war
         B, with c1's hook and c6's ECO threshold               place of 124 s; ECO passes with 86 buffers;
                                                                sign-off: setup +0.335 ns, hold +0.059 ns,
                                                                electrical passes
-c8      signal pins placed from the base's pin table           pin order the base's; see section 4
+c8      signal pins placed from the base's pin table           pin order the base's; see section 5
 ======  =====================================================  ==================================================
 
 c3 and c4 rebuilt c1 from the committed scripts and gave the same layout.
@@ -109,14 +109,53 @@ flow's corner.
 The closing rounds found 10 pins over 1.0 ns and 170 over 0.85 ns at
 ss_100C_1v60, in both modes, and no hold or clock miss. They added 26
 buffers and 4 cells of antenna repair, 30 changed cells or 0.040% of the
-routed design, and left no pin over 0.85 ns in their own survey. Global
-routing of c8 reported 9.5% of the die above what detailed routing can fill
-(c7: 6.0%), with the tightest place at (455, 2042) um beside the upper
-channel mouth's blockage, and warned that upper layers were routed off
-their tracks; detailed routing then ended with no violation, and sign-off's
-routing, DRC and LVS checks passed.
+routed design, and left no pin over 0.85 ns in their own survey.
 
-4. Results
+4. Routing margin
+=================
+
+The route stage routes globally twice, before and after its repair. The
+figures of the first global route are read from the route log of the final
+grade (c8) and of the base's release layout, and are given below under the
+router's two measures. An overflowed edge is a gcell edge whose wires need
+more tracks than it has. The share above full is the share of the die's
+gcells whose demand exceeds 100% of what the router estimates detailed
+routing can fill there.
+
+================================================  ===============  ===============
+Figure of the first global route                  Base, release    Grade, c8
+================================================  ===============  ===============
+Overflowed gcell edges, first routes              15,749           16,988
+Extra rip-up and reroute iterations               4                7
+Overflowed gcell edges at the end                 0                0
+Share of gcells above 100% of detailed fill       5.5%             9.5%
+Tightest gcell, demand over detailed fill         118%             121%
+Tightest gcell, lower-left corner (um)            (427.8, 1035.0)  (455.4, 2042.4)
+Wire off the tracks after detailed routing        10.6%            35.3%
+================================================  ===============  ===============
+
+The second global route, after repair, writes every overflowed gcell edge
+to a congestion report, and the stage stops on any. It wrote none for
+either layout, but it prints no share above full. The closing rounds' incremental
+global routes print neither figure. c7 read 6.0% above full on its first
+global route.
+
+So the grade's global route did not overflow at its end, but nearly one
+tenth of its gcells ask more than the router expects detailed routing to
+fit, against one twentieth in the base. The tightest gcell lies just east
+and south of the upper mouth's soft blockage, (361.2, 2067.0) to (451.5,
+2210.1) um, at the west end of channel B. The router warned before detailed
+routing that the tracks could not carry the wires and routed the upper
+layers off them, and detailed routing placed 35.3% of the wire off the
+tracks, against 10.6% in the base. It ended with no violation, and
+sign-off's routing, DRC and LVS checks passed. The grade's routing margin
+is thinner than the base's and is listed as open. The next steps would be
+to extend that blockage east to x = 483 um and south to y = 2042 um, where
+the tightest gcell lies, to read the congestion map of the first global
+route for the other gcells above full, and to route the upper layers on
+their tracks, judged at global route by the share above full.
+
+5. Results
 ==========
 
 The figures below are sign-off's whole run with ``--record`` at commit
@@ -140,7 +179,7 @@ Utilization, routed (plan's definition)    55% +/- 1        55.3% (906,861 over 
 Density: west strip, channels A, B, C      <= 65%           62.9%, 44.0%, 49.4%, 59.2%
 Die                                        none yet         1,787.56 x 2,673.76 um, 4.780 mm2
 Core                                                        1,767.32 x 2,652.00 um
-Cells: synthesized, as placed              140,000 planned  61,277 and 75,565
+Cells: synthesized, as placed [4]          ceiling 140,000  61,277 and 75,565
 Power, full load, tt [2]                                    223.4 mW
 Static drop, VDD / VSS [2]                 <= 3%            0.32% (5.84 mV) / 0.34% (6.09 mV)
 Standard cells busy / idle, tt [3]                          152.8 mW / 4.09 mW
@@ -165,10 +204,14 @@ is the drop.
 [3] The idle-power check with the bench's clock at 8 ns, over the busy
 window of the workload (4.46 to 117.69 us) and 3 us of idle.
 
-The second whole run, without ``--record``, compared the figures with the
-record (see section 6).
+[4] 140,000 is the locked ceiling. The planned size is the base's, about
+59,000 cells synthesized and 70,000 placed (Hearst-PAC Design Plan,
+section 1.3).
 
-5. Base and ECO unchanged
+The second whole run, without ``--record``, compared the figures with the
+record (see section 7).
+
+6. Base and ECO unchanged
 =========================
 
 The base and its ECO were built with ``make synth layout eco`` in this
@@ -186,7 +229,7 @@ the ECO at commit 63537bc with 31 checks, its frozen check included
 (build/signoff/eco_full5, setup +0.606 ns, hold +0.049 ns, 177.01 mW), the
 figures of release 1.0.
 
-6. Second whole run
+7. Second whole run
 ===================
 
 The whole sign-off run without ``--record`` at commit 13646fd, on the same
@@ -195,7 +238,7 @@ with 31 checks; its record check found the 22 recorded figures of the grade
 unchanged. Excerpts of both runs are kept in
 runs/signoff/grade_full2_excerpt.txt and grade_full3_excerpt.txt.
 
-7. Not checked
+8. Not checked
 ==============
 
 - The SRAM figures, and with them the power, the drop and the timing of
@@ -209,5 +252,7 @@ runs/signoff/grade_full2_excerpt.txt and grade_full3_excerpt.txt.
   only the module proof does. No patch is applied.
 - Mutants 22 and 95 survive as in the base, where they were shown to change
   no port in any bench run, not proved equivalent.
-- Global routing of the grade reports more of the die above full than c7
-  did (9.5% against 6.0%); routing and the decks are clean.
+- The grade's routing margin: 9.5% of its gcells lie above what the
+  router expects detailed routing to fill, against 5.5% in the base, and
+  35.3% of its wire lies off the tracks (section 4). Its global route ends
+  with no overflowed edge, and routing and the decks are clean.
