@@ -29,9 +29,10 @@ grade of the block, ``pac_125``, is a tape-out of its own with a slightly
 larger die; section 8 gives what differs for it. It is signed off but is
 not yet a release.
 
-Figures here are planned values, except the power and drop of section 4.2
-and the grade's figures in section 8, which are measured. Other measured figures are reported with the runs and in
-the README.
+Figures here are planned values, except the power and drop of section 4.2,
+the grade's figures in section 8 and the figures of section 9, which are
+measured. Other measured figures are reported with the runs and in the
+README.
 
 1. Pins
 =======
@@ -474,6 +475,71 @@ outline differs.
 The grade's configuration is ``signoff/pac_125.toml``. It includes the
 locked targets in ``signoff/pac_125.limits.toml`` and the feed points in
 ``signoff/pac_125.sources.toml``, and compares the grade's ports and pin
-order with the base's routed DEF. Its die becomes a locked goal once the
-grade is accepted. ``make signoff`` builds the grade and runs its whole
+order with the base's routed DEF. Its die is a locked goal of 4,760,000 to
+4,820,000 um2. ``make signoff`` builds the grade and runs its whole
 sign-off and its project checks after the base's and the ECO's.
+
+9. Measured figures
+===================
+
+9.1 Clock tree and power of each revision
+-----------------------------------------
+
+The clock tree and the power of the three revisions are compared below.
+Insertion and skew are those of the project's clock-tree check over every
+sink of ``clk``, the SRAM clock pins included, to which the limits apply.
+The sign-off command's figures over the registers alone follow on their own
+lines. The base's and the ECO's figures come from the release run of
+release 1.0 at commit 01b9556, and the grade's from its whole sign-off run
+at commit 9bde793 (run 11), with ``clk`` at 8 ns for its power.
+
+==============================================  =========  =========  =========  =========
+Figure                                          Limit      Base       ECO        Grade
+==============================================  =========  =========  =========  =========
+Clock insertion, every sink, ss                 4.5 ns     3.910 ns   4.063 ns   3.807 ns
+Clock skew, every sink, ss                      0.6 ns     0.435 ns   0.447 ns   0.342 ns
+Clock insertion, registers, ss (sign-off)                  3.881 ns   3.877 ns   3.693 ns
+Clock skew, registers, ss (sign-off)                       0.378 ns   0.382 ns   0.395 ns
+Clock pin slew, tt (sign-off)                   150 ps     97.5 ps    97.5 ps    100.3 ps
+Power, full load, tt (sign-off)                            177.0 mW   177.0 mW   223.4 mW
+Standard-cell power, busy, tt                              120.9 mW   119.5 mW   152.8 mW
+Standard-cell power, idle, tt                              3.51 mW    3.49 mW    4.09 mW
+Idle over busy standard-cell power              15%        2.9%       2.9%       2.7%
+==============================================  =========  =========  =========  =========
+
+The base's clock-tree check reads the layout's own extraction at every
+corner, and the ECO's and the grade's read each corner's extraction by
+sign-off's rules. On that extraction the base reads 4.045 ns and 0.432 ns
+(run 10), so the ECO adds 0.018 ns of insertion. The busy and idle figures
+are those of the idle-power check (section 4.2). The ECO's come from run 10,
+which reads its typical extraction by sign-off's rules, and on that
+extraction the base reads 119.4 mW and 3.49 mW. Static drop is computed with
+the feed points at the west and east end of every met5 strap
+(``signoff/pac.sources.toml`` and ``signoff/pac_125.sources.toml``). Power
+and drop rest on the SRAM's typical-only view and are estimates.
+
+Mutants 10 and 106 survive the sign-off draw and are caught by the clock
+gate and busy rules of ``make gate-rules``, which the mutant check does not
+run. The ECO's transition figures are those of its own survey: 0.949 ns on
+data pins and 0.251 ns on clock pins. The base showed 650 transition misses
+and no hold or clock miss under the next stepping's limits (run 08), and the
+ECO added 117 buffers for them and 9 cells of antenna repair.
+
+9.2 Run times
+-------------
+
+The whole sign-off runs of ``make signoff`` and ``make release`` run one
+after the other, each with ``SIGNOFF_CORES`` jobs, 10 by default. DRC is the
+slowest check, 19 to 22 minutes of each run with 10 jobs. The times below
+were measured from clean checkouts on one machine with 15 cores.
+
+=====================================================  =======  =============  =============  ==============================
+Run                                                    Commit   Jobs           Whole command  Each whole sign-off run
+=====================================================  =======  =============  =============  ==============================
+``make signoff``, base and ECO                         af1470b  2, then 10     178 min        about 75 min
+``make release``, release 1.0                          01b9556  10             78 min         27 min base, 26 min ECO
+``make signoff``, base, ECO and grade                  5d93d79  10             94 min         19 to 22 min of DRC in each
+Grade's whole sign-off with ``--record``               9bde793  10                            24 min
+Grade's whole sign-off                                 13646fd  10                            22 min
+``.ci/run``                                            63537bc  8              25 min         8 min of it for the grade
+=====================================================  =======  =============  =============  ==============================

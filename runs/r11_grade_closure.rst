@@ -161,7 +161,8 @@ their tracks, judged at global route by the share above full.
 The figures below are sign-off's whole run with ``--record`` at commit
 9bde793 (build/signoff/g_full2, SIGNOFF PASS, 30 checks pass, 24 minutes
 with 10 jobs while the project's checks ran beside it) and the project's
-checks of ``make grade-checks`` on the same layout.
+checks of ``make grade-checks`` on the same layout. The layout picture of
+the closed grade is runs/pac_125_layout.png.
 
 =========================================  ===============  ==================================
 Figure                                     Limit            Grade
@@ -177,7 +178,7 @@ Clock insertion and skew, registers        none             3.693 ns and 0.395 n
 Hold-buffer area                           < 2%             0.369% (733 buffers)
 Utilization, routed (plan's definition)    55% +/- 1        55.3% (906,861 over 1,639,447 um2)
 Density: west strip, channels A, B, C      <= 65%           62.9%, 44.0%, 49.4%, 59.2%
-Die                                        none yet         1,787.56 x 2,673.76 um, 4.780 mm2
+Die [5]                                    none then        1,787.56 x 2,673.76 um, 4.780 mm2
 Core                                                        1,767.32 x 2,652.00 um
 Cells: synthesized, as placed [4]          ceiling 140,000  61,277 and 75,565
 Power, full load, tt [2]                                    223.4 mW
@@ -207,6 +208,9 @@ window of the workload (4.46 to 117.69 us) and 3 us of idle.
 [4] 140,000 is the locked ceiling. The planned size is the base's, about
 59,000 cells synthesized and 70,000 placed (Hearst-PAC Design Plan,
 section 1.3).
+
+[5] The die goal of 4,760,000 to 4,820,000 um2 was added to the grade's
+locked limits after this run.
 
 The second whole run, without ``--record``, compared the figures with the
 record (see section 7).
