@@ -313,9 +313,13 @@ L3 and L4 are serious, because each stopped the layout.
        against the Interface Specification, section 2.7, and resets the
        core during a correlation. The clock gate and busy rules are checked
        from inside the RTL. Two of the survivors change no port and no gated
-       clock edge in any run. The design is unchanged.
+       clock edge in any run. Mutant 95 is proved equivalent at its module's
+       ports. Mutant 22 is not equivalent at the scheduler's ports and can
+       be killed there, and its effect at the block's ports is not decided.
+       The design and the bench are unchanged.
      - the mutant check (``make mutants``, 28 of 30 and 18 of 20),
-       ``make gate-rules``, runs record 04
+       ``make gate-rules``, ``make mutant-proofs`` (95 proved, 22 not
+       equivalent) and ``make test-mutant-proofs``, runs record 04
    * - L8
      - The plan, the integration notes and the README gave about 85,000
        cells and counted the ECO's 4% from 86,000. Five lanes, the largest

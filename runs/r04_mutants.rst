@@ -154,5 +154,70 @@ fb46ee6    28 of 30         18 of 20           exact line timing, reset in a
 
 The gate rules do not count in that score, because the mutant tool runs the
 bench on its flattened design, so mutants 10 and 106 stay survivors there.
-Mutants 22 and 95 were shown unchanged by simulation only, not by a proof.
-The eleven runs of the sign-off bench take 4.3 s of wall time together.
+Mutants 22 and 95 were shown unchanged by simulation only, not by a proof,
+until the proofs of section 4. The eleven runs of the sign-off bench take
+4.3 s of wall time together.
+
+4. Proofs of mutants 22 and 95
+==============================
+
+Each of the two mutants is written as a patch of the frozen RTL that makes
+exactly the mutant tool's change and no other (``tests/cases/mutant_22.patch``
+and ``mutant_95.patch``). Mutant 22 sets the run flag to 1 in lane 1's phase
+select alone, ``phase_q <= (run | (l == 1)) & ~cycle[0]``, and mutant 95
+loads the low carry of S0 on every cycle but the resolve step while the low
+half of S0 still loads on it. ``make mutant-proofs`` synthesizes the mutated
+module from the patched copy and proves it against a reference of the
+frozen module at the module's own ports, with the module proof of the
+grade's patch checks: both designs start from the module's resets held for
+two clock ticks, no input is held, and only the checker's exit 0 counts as
+proved. The results of the run at commit 4430235 are given below.
+
+======  ================  ==========================================  ======
+Mutant  Module            Result                                      Time
+======  ================  ==========================================  ======
+22      ``pac_sched``     not equivalent (exit 1), ``lane_phase[1]``  7 s
+                          differs after reset
+95      ``pac_aperture``  proved equivalent (exit 0), the checker's   43 s
+                          certificate accepted
+======  ================  ==========================================  ======
+
+.. code-block:: text
+
+   mutant-proofs: mutant 22: pac_sched: not equivalent (exit 1), the designs differ at lane_phase[1] in frame 6
+   mutant-proofs: mutant 95: proved equivalent: pac_aperture (43 s, see build/mutant_proofs/95)
+   mutant-proofs: FAIL, not proved equivalent: 22
+
+Mutant 95 is therefore an equivalent mutant. No input sequence at the
+aperture's ports from reset, and so none at the block's ports, can reveal
+it.
+
+Mutant 22 can be killed at the scheduler's ports. In the checker's
+counterexample ``rst_n`` is low for two edges of ``clk``, then high with
+``start`` asserted, and from the next edge of ``gclk`` the mutant drives
+``lane_phase[1]`` high where the frozen scheduler drives it low. While the
+scheduler is idle ``cycle`` is 0, so the mutated phase select is 1 on every
+idle edge. A test of the scheduler alone that reads ``lane_phase`` while
+idle kills it, and ``make mutant-proofs`` writes the waves of that trace
+(``build/mutant_proofs/22/proofs/pac_sched/trace/trace.vcd``). At the
+block's ports no run of the bench shows a change, because every crossbar
+word that lane 1 loads while idle is replaced in the first slot before the
+lane shifts it in (section 3). A proof of the mutated block against the
+frozen block, by the same module proof at ``pac``, ended without a
+decision (exit 2, 900 s budget used, 357 registers without a partner), so
+nothing is concluded at the block's ports. It was run once, after
+``make mutant-proofs``, as below.
+
+.. code-block:: text
+
+   make -f grade/patch_checks.mk patch-proof-module LANES=5 SYNTH_THREADS=4 EQUIV_THREADS=2 \
+       PATCH_MODULE=pac PATCH_RTL_DIR=build/mutant_proofs/22/rtl \
+       PATCH_PROOF_DIR=$PWD/build/mutant_proofs/22_top/pac
+ The locked bench is not edited,
+and mutant 22 stays listed as a survivor that is killable at the
+scheduler's ports.
+
+``make test-mutant-proofs`` gives the proof mutant 17, which the bench
+catches, and passes only when the checker finds it not equivalent (exit 1);
+it did (``res_valid`` differs). The mutant check's score is unchanged, 28 of
+30 and 18 of 20, because the mutant tool counts both as survivors.

@@ -109,8 +109,12 @@ after that run.
 
 - Power, static drop and the timing of paths into and out of the SRAMs
   rest on the SRAM's typical-only view and are estimates.
-- Mutants 22 and 95 change no port in any run of the bench, which is
-  shown by simulation only.
+- `make mutant-proofs` fails on mutant 22: its module, the scheduler, is
+  not equivalent to the frozen one at its own ports (`lane_phase[1]` is
+  high while idle), so the mutant can be killed there. No run of the bench
+  shows it at the block's ports, and a proof at the block's ports ended
+  undecided. Mutant 95 is proved equivalent (runs/r04_mutants.rst,
+  section 4).
 - The grade's routing margin is thinner than the base's: 9.5% of its
   gcells lie above what the router expects detailed routing to fill,
   against 5.5%, although neither global route ends with an overflowed edge
