@@ -13,15 +13,6 @@ stepping, and a 125 MHz grade, `pac_125`.
 
 <img src="runs/pac_layout.png" alt="Routed layout of the base" width="230">
 
-## Releases
-
-| Release | Commit | Revisions |
-|---|---|---|
-| 1.0 | 01b9556 | base, ECO |
-
-The 125 MHz grade is signed off (runs/r11_grade_closure.rst) and is not yet
-in a release.
-
 ## Targets and measured figures
 
 Each figure names the run and commit that measured it. The notes behind the
@@ -104,6 +95,15 @@ after that run.
 | Equivalence to RTL | proved | synthesized and final | run 11 |
 | Scan shift, four-state simulation, gate rules | pass | pass | run 11 |
 | Cells, synthesized / as placed | ceiling 140,000, planned about 59,000 / 70,000 | 61,277 / 75,565 | run 11 |
+
+## Releases
+
+| Release | Commit | Revisions |
+|---|---|---|
+| 1.0 | 01b9556 | base, ECO |
+
+The 125 MHz grade is signed off (runs/r11_grade_closure.rst) and is not yet
+in a release.
 
 ## Open items
 
