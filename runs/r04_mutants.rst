@@ -213,9 +213,9 @@ nothing is concluded at the block's ports. It was run once, after
    make -f grade/patch_checks.mk patch-proof-module LANES=5 SYNTH_THREADS=4 EQUIV_THREADS=2 \
        PATCH_MODULE=pac PATCH_RTL_DIR=build/mutant_proofs/22/rtl \
        PATCH_PROOF_DIR=$PWD/build/mutant_proofs/22_top/pac
- The locked bench is not edited,
-and mutant 22 stays listed as a survivor that is killable at the
-scheduler's ports.
+
+The locked bench is not edited, and mutant 22 stays listed as a survivor
+that is killable at the scheduler's ports.
 
 ``make test-mutant-proofs`` gives the proof mutant 17, which the bench
 catches, and passes only when the checker finds it not equivalent (exit 1);
