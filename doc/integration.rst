@@ -26,8 +26,8 @@ whose constraints carry the foundry's aging guard band. Both have the same
 outline, pins, power grid and logic, so sections 1 to 5 hold for both, and
 section 6 gives the views of each and what differs between them. A 125 MHz
 grade of the block, ``pac_125``, is a tape-out of its own with a slightly
-larger die; section 8 gives what differs for it. It is signed off but is
-not yet a release.
+larger die; section 8 gives what differs for it. Release 1.1 holds all
+three.
 
 Figures here are planned values, except the power and drop of section 4.2,
 the grade's figures in section 8 and the figures of section 9, which are
@@ -354,6 +354,38 @@ Files               Reader        Requirement
 Both ``pac.lef``    ``diff``      identical but for the antenna areas (``make views`` only)
 ==================  ============  ====================================================================
 
+6.6 Views of release 1.1
+------------------------
+
+Release 1.1 hands off three sets of views, one for each revision. Each was
+written and read back by ``make views`` in the release run from commit
+e69b3af, from the database below with the constraints of its revision.
+
+========  ====================================  ======================================  ==============================
+Set       Database                              Constraints                             Folder
+========  ====================================  ======================================  ==============================
+Base      ``build/pac/8_finish.odb``            ``pac_func.sdc``, ``pac_shift.sdc``     ``build/pac/views/``
+ECO       ``build/pac/eco/6_finish.odb``        ``pac_eco_func.sdc``,                   ``build/pac/eco/views/``
+                                                ``pac_eco_shift.sdc``
+Grade     ``build/pac_125/eco/6_finish.odb``    ``pac_125_func.sdc``,                   ``build/pac_125/eco/views/``
+                                                ``pac_125_shift.sdc``
+========  ====================================  ======================================  ==============================
+
+Every folder holds the files below, under the same names.
+
+==========================  ==================================================================
+View                        Files
+==========================  ==================================================================
+GDS                         ``pac.gds``
+LEF abstract                ``pac.lef``
+Liberty, functional mode    ``pac_ss_100C_1v60.lib``, ``pac_tt_025C_1v80.lib``, ``pac_ff_n40C_1v95.lib``
+Liberty, scan shift mode    ``pac_shift_ss_100C_1v60.lib``, ``pac_shift_tt_025C_1v80.lib``,
+                            ``pac_shift_ff_n40C_1v95.lib``
+Netlist                     ``pac.v``
+SPEF                        ``pac_ss_100C_1v60.spef``, ``pac_tt_025C_1v80.spef``, ``pac_ff_n40C_1v95.spef``
+SDC                         ``pac.sdc`` (functional), ``pac_shift.sdc`` (scan shift)
+==========================  ==================================================================
+
 7. Sign-off
 ===========
 
@@ -385,9 +417,9 @@ The grade ``pac_125`` has the base's function, cycle timing, ports, pin
 edges and pin order, scan chains and resets, so sections 1, 3 and 5 hold for
 it. It runs ``clk`` at 125 MHz and carries the next stepping's guard band,
 and its outline, cells and wires are its own. The figures below are measured
-on its routed layout by the whole sign-off run at commit 9bde793 and the
-project's checks of ``make grade-checks`` on the same layout, as the README
-lists them.
+on its routed layout by the release run of release 1.1 at commit e69b3af,
+which gave the figures of its first whole sign-off run at commit 9bde793,
+and the project's checks of ``make grade-checks`` on the same layout.
 
 ===============================  =========================  ============================================
 Item                             Base                       Grade
@@ -437,11 +469,11 @@ SRAM's typical-only view and is an estimate.
 ============================================  ==========  ==================================
 Figure                                        Grade       Run
 ============================================  ==========  ==================================
-Block, full load                              223.4 mW    sign-off at commit 9bde793
-SRAMs within the full load                    80.6 mW     sign-off at commit 9bde793
-Clock network within the full load            35.9 mW     sign-off at commit 9bde793
-Flops within the full load                    65.0 mW     sign-off at commit 9bde793
-Logic within the full load                    42.0 mW     sign-off at commit 9bde793
+Block, full load                              223.4 mW    release 1.1 sign-off
+SRAMs within the full load                    80.6 mW     release 1.1 sign-off
+Clock network within the full load            35.9 mW     release 1.1 sign-off
+Flops within the full load                    65.0 mW     release 1.1 sign-off
+Logic within the full load                    42.0 mW     release 1.1 sign-off
 Standard cells, busy                          152.8 mW    idle-power check at 8 ns
 SRAMs, busy, from their view                  32.6 mW     idle-power check at 8 ns
 Standard cells, idle with the clock running   4.09 mW     idle-power check at 8 ns
@@ -489,9 +521,10 @@ The clock tree and the power of the three revisions are compared below.
 Insertion and skew are those of the project's clock-tree check over every
 sink of ``clk``, the SRAM clock pins included, to which the limits apply.
 The sign-off command's figures over the registers alone follow on their own
-lines. The base's and the ECO's figures come from the release run of
-release 1.0 at commit 01b9556, and the grade's from its whole sign-off run
-at commit 9bde793 (run 11), with ``clk`` at 8 ns for its power.
+lines. The figures come from the release run of release 1.1 at commit
+e69b3af (run 12), which gave those of release 1.0 for the base and the ECO
+and those of run 11 for the grade. The grade's power is measured with
+``clk`` at 8 ns.
 
 ==============================================  =========  =========  =========  =========
 Figure                                          Limit      Base       ECO        Grade
@@ -530,7 +563,8 @@ ECO added 117 buffers for them and 9 cells of antenna repair.
 
 The whole sign-off runs of ``make signoff`` and ``make release`` run one
 after the other, each with ``SIGNOFF_CORES`` jobs, 10 by default. DRC is the
-slowest check, 19 to 22 minutes of each run with 10 jobs. The times below
+slowest check and the last to end, 18 to 22 minutes into each run with 10
+jobs. The times below
 were measured from clean checkouts on one machine with 15 cores.
 
 =====================================================  =======  =============  =============  ==============================
@@ -539,7 +573,9 @@ Run                                                    Commit   Jobs           W
 ``make signoff``, base and ECO                         af1470b  2, then 10     178 min        about 75 min
 ``make release``, release 1.0                          01b9556  10             78 min         27 min base, 26 min ECO
 ``make signoff``, base, ECO and grade                  5d93d79  10             94 min         19 to 22 min of DRC in each
+``make release``, release 1.1                          e69b3af  10             87 min         18 to 19 min each
 Grade's whole sign-off with ``--record``               9bde793  10                            24 min
 Grade's whole sign-off                                 13646fd  10                            22 min
 ``.ci/run``                                            63537bc  8              25 min         8 min of it for the grade
+``.ci/run``                                            e69b3af  8              22 min         42 steps
 =====================================================  =======  =============  =============  ==============================

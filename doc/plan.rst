@@ -834,8 +834,9 @@ both floorplans put at the die's middle, and north and south pins their
 distance from the west edge, so the grade's pins have the base's edges and
 order. ``make grade-check-pin-table`` fails where the table differs from the
 base's layout, and sign-off's frozen check compares the grade's ports and
-pin order with the base's routed DEF. The die joins the grade's locked limits as a goal once
-its netlist is settled. The routed utilization and densities of the closure
+pin order with the base's routed DEF. The grade's locked limits hold its
+die as a goal of 4,760,000 to 4,820,000 um2, 55% utilization of its routed
+cells within about one point either side. The routed utilization and densities of the closure
 are kept in its run record (see ``runs/r11_grade_closure``).
 
 7.5 Power

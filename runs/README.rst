@@ -28,6 +28,7 @@ Run   Commit     Stage reached      WNS (ns)   TNS (ns)  Hold (ns)  Overflow    
 09    e46e5ef    grade trial [5]    +0.22      0         +0.05      0            0      0.87          r09_grade_trial
 10    01b9556    power analysis     n/a        n/a       n/a        n/a          n/a    n/a           r10_power
 11    9bde793    grade close [5]    +0.25      0         +0.06      0 [6]        0      0.88          r11_grade_closure
+12    e69b3af    release 1.1 [7]    +0.25      0         +0.05      0 [6]        0      0.86 [7]      r12_release_1_1
 ====  =========  =================  =========  ========  =========  ===========  =====  ============  ==================
 
 Notes:
@@ -52,3 +53,7 @@ Notes:
    11 had 0 overflowed edges (16,988 in the first routes) and 9.5% above
    full, at most 121% at (455, 2042) um. Run 11, section 4, gives both
    measures and the grade's routing margin, which is open.
+7. The release run of the base, the ECO and the grade, each signed off
+   with the release bars. Slack is the worst of the three (grade's setup,
+   ECO's hold), and area the base's. Each revision's figures are in the
+   record.
