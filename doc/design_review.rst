@@ -328,6 +328,48 @@ L3 and L4 are serious, because each stopped the layout.
      - The measured size is the planned one, and the ECO's share is counted
        from the routed base's standard-cell instances.
      - Hearst-PAC Design Plan, sections 1.3 and 6
+   * - L9
+     - The run table gave the grade's overflow as 0, while run 11 reported
+       9.5% of the die above what detailed routing can fill, so a reader
+       could not tell whether global routing had overflowed.
+     - minor
+     - Both measures of the router are given by name for the base and the
+       grade: no overflowed gcell edge at the end of either global route,
+       and 5.5% and 9.5% of gcells above what detailed routing can fill.
+       The grade's routing margin is listed as open.
+     - runs record 11, section 4, and note 6 of the run table
+   * - L10
+     - The grade's targets named the ceiling of 140,000 cells as planned.
+     - minor
+     - Every targets table names the ceiling as a ceiling, with the planned
+       size of the Hearst-PAC Design Plan, section 1.3, beside it.
+     - README, runs record 11
+   * - L11
+     - The README was long, with two pictures, run times and the notes
+       behind its figures.
+     - minor
+     - The README gives the design, one picture, a targets table for each
+       revision, the releases, the open items and the build. The rest is
+       in the Hearst-PAC Integration Notes, section 9, and in runs/.
+     - README
+   * - L12
+     - The lock lines of release 1.0's excerpts named a path outside the
+       repository.
+     - minor
+     - The path is elided and marked so. ``make check-excerpts`` fails on
+       an absolute, parent or home path in any committed excerpt, and
+       release 1.1 was run beside the project's checkout, so its lock check
+       compared the locked files.
+     - ``make check-excerpts`` and ``make test-check-excerpts`` (CI)
+   * - L13
+     - Mutants 22 and 95 were judged unchanged by simulation alone.
+     - minor
+     - Each mutated module is proved against its frozen version at its own
+       ports. Mutant 95 is equivalent, and mutant 22 is not equivalent at
+       the scheduler's ports and is listed as killable there. The design
+       and the bench are unchanged.
+     - ``make mutant-proofs``, ``make test-mutant-proofs`` (CI), runs
+       record 04, section 4
 
 5. Findings on the 125 MHz grade
 ================================
