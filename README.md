@@ -43,7 +43,7 @@ estimates.
 | Router DRC, antennas, DRC deck, LVS | clean | clean | release 1.1 |
 | Bench on RTL, gate-level simulation | pass | 11 runs, 22 of 22 | release 1.1 |
 | Coverage | 90% | pass | release 1.1 |
-| Mutants, all modules / control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release 1.1 |
+| Mutants, all modules / control | 85%, 70% | 28 of 30, 18 of 20 | release 1.1 |
 | Equivalence to RTL | proved | synthesized and routed | release 1.1 |
 | Scan shift through every chain | pass | 14 chains, 15,460 flops | release 1.1 |
 | Cells as placed | ceiling 140,000, planned about 70,000 | 71,191 | release 1.1 |
