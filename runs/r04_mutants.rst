@@ -214,8 +214,11 @@ nothing is concluded at the block's ports. It was run once, after
        PATCH_MODULE=pac PATCH_RTL_DIR=build/mutant_proofs/22/rtl \
        PATCH_PROOF_DIR=$PWD/build/mutant_proofs/22_top/pac
 
-The locked bench is not edited, and mutant 22 stays listed as a survivor
-that is killable at the scheduler's ports.
+A second attempt on the same inputs, with the registers that no reset sets
+allowed to power up as chosen after the reset and a budget of 1,800 s, also
+ended without a decision (exit 2 after 1,217 s of search, the same 357
+registers without a partner). The locked bench is not edited, and mutant 22
+stays listed as a survivor that is killable at the scheduler's ports.
 
 ``make test-mutant-proofs`` gives the proof mutant 17, which the bench
 catches, and passes only when the checker finds it not equivalent (exit 1);
