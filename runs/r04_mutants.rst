@@ -184,7 +184,7 @@ Mutant  Module            Result                                      Time
 
 .. code-block:: text
 
-   mutant-proofs: mutant 22: pac_sched: not equivalent (exit 1), the designs differ at lane_phase[1] in frame 6
+   mutant-proofs: mutant 22: not equivalent: pac_sched (7 s, see build/mutant_proofs/22)
    mutant-proofs: mutant 95: proved equivalent: pac_aperture (43 s, see build/mutant_proofs/95)
    mutant-proofs: FAIL, not proved equivalent: 22
 
