@@ -274,15 +274,16 @@ read 0 and ignore writes. Other addresses read 0 and ignore writes.
 =======  =========  ======  ============  ===============================================
 Address  Name       Access  Reset         Contents
 =======  =========  ======  ============  ===============================================
-0x00     ID         RO      0x5AC1_010L   [31:16] 0x5AC1, [15:8] version 0x01,
-                                          [3:0] lane count L
+0x00     ID         RO      0x5AC1_0V0L   [31:16] 0x5AC1, [15:8] version V
+                                          (section 3.3), [3:0] lane count L
 0x04     CONTROL    RW      0x0000_0000   [0] CLEAR
 0x08     GAIN       RW      0x0000_0080   [8:0] G, unsigned, g = G / 256
 0x0C     THRESHOLD  RW      0x0000_0000   [23:0] unsigned peak threshold
 0x10     WINDOW     RW      0x593E_2308   four 7-bit starts P_0 to P_3 at [6:0],
                                           [14:8], [22:16], [30:24]
 0x14     STATUS     W1C     0x0000_0000   [0] FRAMING, [1] OVERFLOW, [2] NOSECTOR,
-                                          [3] SATURATED
+                                          [3] SATURATED, [4] REJECTED where the
+                                          revision has it (section 3.3)
 0x18     LINES      RO      0x0000_0000   [15:0] PROCESSED, [31:16] DISCARDED
 0x1C     REJECTS    RO      0x0000_0000   [31:0] pairs with no accepted window
 =======  =========  ======  ============  ===============================================
@@ -298,6 +299,52 @@ while a clear is pending or running is absorbed into it.
 
 STATUS bits are sticky. Writing 1 to a bit clears it, and writing 0 leaves
 it. LINES and REJECTS count up from 0 after ``rst_n`` and wrap.
+
+3.3 Revisions
+-------------
+
+The block is built in the revisions below. They differ only in the ID
+version and in STATUS bit [4]; every other register, port, cycle and
+value is the same in all of them.
+
+====================  ==========  ===========  ==================================
+Revision              ID version  ID reset     STATUS bit [4]
+====================  ==========  ===========  ==================================
+``pac``               0x01        0x5AC1_010L  reserved: reads 0, writes ignored
+``pac_eco``           0x01        0x5AC1_010L  reserved: reads 0, writes ignored
+``pac_eco_spares``    0x01        0x5AC1_010L  reserved: reads 0, writes ignored
+``pac_125``           0x01        0x5AC1_010L  reserved: reads 0, writes ignored
+``pac_metal_eco``     0x02        0x5AC1_020L  REJECTED
+====================  ==========  ===========  ==================================
+
+With L = 5, ID reads 0x5AC1_0105 where the version is 0x01 and 0x5AC1_0205
+where it is 0x02. Software tells the revisions apart by the version alone.
+
+STATUS.REJECTED, in ``pac_metal_eco`` only, follows the rules of bits [0]
+to [3]:
+
+- It is set on every ``clk`` edge on which REJECTS counts up, that is, for
+  every pair of a processed line with no accepted window (section 2.5). A
+  line whose pairs all have an accepted window does not set it, and a
+  discarded line, which is not correlated, never sets it.
+- It is sticky. A write to STATUS with bit [4] at 1 clears it; a write with
+  bit [4] at 0 leaves it. A write clears only the bits written as 1, so
+  bits [0] to [3] and bit [4] are cleared independently.
+- If REJECTS counts up on the edge on which a write clears the bit, the bit
+  stays set (section 4.2).
+- A read returns the value held on the ``clk`` edge on which the core
+  serves it. If the bit sets on that edge, the read returns the bit as it
+  was before that edge and the bit is set afterwards, and a read of
+  REJECTS on that edge returns the count before the increment.
+- ``rst_n`` clears it, together with REJECTS (section 5.1). After the
+  release it stays clear until REJECTS next counts up. An access that was
+  held across the reset returns it clear.
+- ``reg_rst_n`` alone does not change it, nor REJECTS; the next access after
+  the register port's release returns the value that the core holds.
+
+Since both follow the same events, REJECTED is set exactly when REJECTS
+has counted up at least once since the bit was last cleared or since
+``rst_n``.
 
 4. Ordering and contention
 ==========================
