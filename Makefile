@@ -95,6 +95,9 @@ include grade/grade.mk
 # Module proofs of the mutants that survive the bench.
 include mutants/proofs.mk
 
+# The next stepping with spare cells.
+include eco/spares.mk
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
