@@ -95,8 +95,9 @@ include grade/grade.mk
 # Module proofs of the mutants that survive the bench.
 include mutants/proofs.mk
 
-# The next stepping with spare cells.
+# The next stepping with spare cells, and the metal-only change on it.
 include eco/spares.mk
+include eco/metal.mk
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -4,9 +4,10 @@
 # ============================================================================
 """Write the grade's copies of the frozen RTL and of the layout scripts.
 
-rtl:  copies the frozen RTL files into OUT and applies each patch to the
-      copies (unified diffs against the repository root, applied with -p1).
-      A patch that does not apply exactly fails.
+rtl:  copies the frozen RTL files (or the bench's or the model's) into OUT
+      and applies each patch to the copies (unified diffs against the
+      repository root, applied with -p1). A patch that does not apply
+      exactly fails. A file that a patch adds beside the copies is kept.
 flow: copies every file of the base's flow folder into OUT, and appends the
       grade's settings to the copy of common.tcl, so that the base's stage
       scripts run unchanged with the grade's values.
@@ -84,6 +85,15 @@ def rtl(arguments):
         for name in names:
             with open(os.path.join(work, name), "rb") as handle:
                 files[os.path.basename(name)] = handle.read()
+
+        # files that a patch adds beside the copies
+        folders = {os.path.dirname(name) for name in names}
+        for folder in sorted(folders):
+            for name in sorted(os.listdir(os.path.join(work, folder))):
+                path = os.path.join(work, folder, name)
+                if os.path.isfile(path) and name not in files:
+                    with open(path, "rb") as handle:
+                        files[name] = handle.read()
     changed = sync(arguments.out, files)
     print(f"grade_sources: {len(files)} RTL files in {arguments.out}, "
           f"{len(changed)} rewritten")
