@@ -270,17 +270,34 @@ foreach net $leaves {
 }
 puts "metal: clock leaf [$leaf getName]"
 
-set rejected      [new_net {u_regs.status_reg\[4\]}]
-set clear_n       [new_net u_regs.rejected_clear_n]
-set next_n        [new_net u_regs.rejected_next_n]
-set next          [new_net u_regs.rejected_next]
+set rejected [new_net {u_regs.status_reg\[4\]}]
+set clear_data_n [new_net u_regs.rejected_clear_data_n]
+set clear        [new_net u_regs.rejected_clear]
+set clear_n      [new_net u_regs.rejected_clear_n]
+set next_n       [new_net u_regs.rejected_next_n]
+set next         [new_net u_regs.rejected_next]
 
-set clear_gate [take_spare nand2_1 $flop_x $flop_y u_regs.rejected_clear]
-join_pin $clear_gate A $write_status
-join_pin $clear_gate B $wdata4
-join_pin $clear_gate Y $clear_n
+# The clear is built beside the access decode from its strong inputs. The
+# STATUS write net itself comes from a nor2b_1 with four loads, and one more
+# load took it past the transition limit.
+set access_write_n [pin_net $write_decode A]
+lassign [location [expect_driver $access_write_n nand2_*]] x y
 
-set next_gate [take_spare a21oi_1 $flop_x $flop_y u_regs.rejected_set_hold]
+set data_gate [take_spare nand2_1 $x $y u_regs.rejected_clear_data_nand]
+join_pin $data_gate A $sel_status
+join_pin $data_gate B $wdata4
+join_pin $data_gate Y $clear_data_n
+
+set clear_gate [take_spare nor2_1 $x $y u_regs.rejected_clear_nor]
+join_pin $clear_gate A $access_write_n
+join_pin $clear_gate B $clear_data_n
+join_pin $clear_gate Y $clear
+
+set clear_inv [take_spare inv_1 $x $y u_regs.rejected_clear_inv]
+join_pin $clear_inv A $clear
+join_pin $clear_inv Y $clear_n
+
+set next_gate [take_spare a21oi_1 $flop_x $flop_y u_regs.rejected_next_aoi]
 join_pin $next_gate A1 $clear_n
 join_pin $next_gate A2 $rejected
 join_pin $next_gate B1 $reject_inc
@@ -366,7 +383,7 @@ lassign [location $read4] x y
 set read4_n   [new_net u_regs.status_read4_n]
 set read4_or  [new_net u_regs.status_read4]
 set read4_old [pin_net $read4 C1]
-set read4_gate [take_spare a21oi_1 $x $y u_regs.status_read4_term]
+set read4_gate [take_spare a21oi_1 $x $y u_regs.status_read4_aoi]
 join_pin $read4_gate A1 $sel_status
 join_pin $read4_gate A2 $rejected
 join_pin $read4_gate B1 $read4_old
@@ -384,7 +401,7 @@ set read9_old [pin_net $read9 C1]
 set read9_inv [take_spare inv_1 $x $y u_regs.id_read9_inv]
 join_pin $read9_inv A $read9_old
 join_pin $read9_inv Y $read9_n
-set read9_gate [take_spare nand2_1 $x $y u_regs.id_read9_term]
+set read9_gate [take_spare nand2_1 $x $y u_regs.id_read9_nand]
 join_pin $read9_gate A $read9_n
 join_pin $read9_gate B $sel_id_n
 join_pin $read9_gate Y $read9_or
@@ -393,8 +410,8 @@ join_pin $read9 C1 $read9_or
 # Read bit 8 loses its ID term: the nand3 input goes high, from a spare
 # inverter whose input stays on its group's tie.
 lassign [location $read8_terms] x y
-set high [new_net u_regs.id_read8_high]
-set high_inv [take_spare inv_1 $x $y u_regs.id_read8_high A]
+set high [new_net u_regs.id_read8_one]
+set high_inv [take_spare inv_1 $x $y u_regs.id_read8_tie_high A]
 join_pin $high_inv Y $high
 join_pin $read8_terms $id_pin $high
 
