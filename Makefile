@@ -98,6 +98,7 @@ include mutants/proofs.mk
 # The next stepping with spare cells, and the metal-only change on it.
 include eco/spares.mk
 include eco/metal.mk
+include eco/metal_checks.mk
 
 # ----------------------------------------------------------------------------
 # Checks

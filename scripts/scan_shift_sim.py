@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import os
 import re
 import shlex
@@ -91,6 +92,10 @@ def main():
     parser.add_argument("--sim", required=True, help="simulator command")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--all-scan-flops", action="store_true",
+                        help="every scan flop of the netlist must be in a chain")
+    parser.add_argument("--except", dest="excepted", action="append", default=[],
+                        help="name pattern of scan flops that may stay out of the chains")
     args = parser.parse_args()
 
     for path in (args.netlist, args.chains, args.sram_model, BENCH):
@@ -108,6 +113,20 @@ def main():
     count = max(chains) + 1
     if sorted(chains) != list(range(count)):
         fail(f"{args.chains} lacks some of chains 0 to {count - 1}")
+
+    # Chain completeness
+    if args.all_scan_flops:
+        chained = {name for names in chains.values() for name in names}
+        outside = sorted(name for name in flops if name not in chained)
+        excepted = [name for name in outside
+                    if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.excepted)]
+        unchained = [name for name in outside if name not in excepted]
+        print(f"scan_shift: {len(flops)} scan flops in the netlist, {len(chained)} in the chains, "
+              f"{len(excepted)} left out by {' '.join(args.excepted) or 'no pattern'}")
+        if unchained:
+            print(f"scan_shift: FAIL {len(unchained)} scan flops of the netlist are in no chain, "
+                  f"first {unchained[0]}")
+            sys.exit(1)
 
     depth_file = os.path.join(args.out, "depths.txt")
     with open(depth_file, "w") as text:
@@ -152,5 +171,10 @@ def main():
     print(f"scan_shift: PASS, {sum(len(names) for names in chains.values())} flops in {count} chains")
 
 
+# An unexpected error exits with 2, as an unreadable input does, and not
+# with the 1 of a failed check.
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except Exception as error:
+        fail(f"{type(error).__name__}: {error}")
