@@ -889,3 +889,111 @@ lockstep with the frozen block on the testbench's stimulus, plainly and with
 the counters loaded near their wrap, and every output is compared at every
 clock edge. The grade's netlist is then proved equivalent to the patched
 RTL. No patch is applied, so the grade's RTL is the frozen RTL.
+
+8. Spare cells and the metal-only change
+========================================
+
+8.1 Revisions
+-------------
+
+From release 1.2 the next stepping's tape-out database is ``pac_eco_spares``:
+the released ``pac_eco`` layout with spare cells in its free sites. A late
+change of function can then be made on the metal layers alone, and the first
+one, STATUS.REJECTED with ID version 0x02 (Hearst-PAC Interface
+Specification, section 3.3), is the revision ``pac_metal_eco``. The base, the
+ECO and the grade build exactly as released.
+
+===================  ===================================  ================================  =========================
+Revision             Start                                Frozen                            Build
+===================  ===================================  ================================  =========================
+``pac_eco_spares``   ``pac_eco``'s final database         ports, pins, pin order, outline,  ``make eco-spares``
+                                                          logic, clock tree and placement,
+                                                          except ``spare_*``
+``pac_metal_eco``    ``pac_eco_spares``'s final database  ports, pins, pin order, outline,  ``make metal-eco``
+                                                          cells and fill, met5 and via4
+===================  ===================================  ================================  =========================
+
+Each configuration sets its own frozen table, and both take the next
+stepping's limits.
+
+8.2 Spare groups
+----------------
+
+A group holds what a late change of control logic needs: a register bit
+with its set and clear terms, a read-mux term, an address decode term, and
+repair of the new nets. The cells and their areas are given below.
+
+=========================  =====  ==========  ==========================================
+Cell                       Count  Area (um2)  Use
+=========================  =====  ==========  ==========================================
+``sdfrtp_1``               2      31.28       scan flop with asynchronous reset, as the
+                                              register file's
+``nand2_1``                2      3.75        decode and clear terms
+``nor2_1``                 2      3.75        decode and clear terms
+``a21oi_1``, ``o21ai_1``   1, 1   5.01        set-and-hold term, read-mux term
+``mux2_1``                 1      11.26       select
+``inv_1``                  2      3.75        polarity, constant 1 from the tie
+``buf_8``                  1      15.01       strong buffer for a long new net
+``dlygate4sd3_1``          1      10.01       hold repair
+``conb_1``                 1      3.75        tie of the group's inputs
+=========================  =====  ==========  ==========================================
+
+A group is 14 cells and 135.1 um2. The base has 70,955 standard-cell
+instances (fill, taps, decap, diodes and SRAMs not counted), so 1% of them is
+about 50 groups. Outside the macros and their 10 um halos the core has about
+1.60 mm2 of rows, and 36 groups over it give a grid pitch of about 211 um,
+rounded to 220 um. Twelve more groups, four at 45 um diagonally from the
+mean place of each unit's cells, lie around the register file, the
+controller and the update stage, where control changes land. That gives 48
+groups, 672 cells and 6,486 um2, 0.76% of the ECO's cell area.
+
+The groups are placed by ``eco/spares/place.tcl`` on the ECO's final
+database with its fill removed. Each cell takes the free site nearest its
+group's point, found from the rows and the placed cells and blockages, and
+the tie cell keeps one free site on each side. No placed cell moves. Every
+input is tied to the LO output of the group's ``conb_1``, every output is
+open, the flops' clocks are therefore tied low, and no spare is in a scan
+chain, so the tree, the chains and the power are unchanged. The tie nets are
+routed, and fill goes back in. The ECO's hold and transition cells (126) and
+the spares (672) are counted together against the base: 798 instances,
+1.1% of the next stepping's 4%.
+
+8.3 Metal-only change
+---------------------
+
+``eco/metal/1_change.tcl`` finds its nets from the register file's named
+registers: the STATUS write and select decodes behind STATUS bit 0, the
+access and write decode, the write data bit 4, the true copy of the
+aperture's ``reject_inc`` nearest the register file, and the read terms of
+read data bits 4, 8 and 9, with the inverted ID select of bit 8. Each is
+checked against the cell type that it was planned on, and the change stops
+if one differs. Spares are taken nearest their edit point, their inputs
+leave the tie net, and each is renamed after its register or function, so
+that the name ``spare_*`` only ever marks an unused cell.
+
+===================================  ==================================================
+Function                             Spares
+===================================  ==================================================
+REJECTED register                    ``sdfrtp_1`` on the nearest ungated ``clk`` leaf of
+                                     the register file, reset by the core reset
+Clear on a STATUS write of bit 4     ``nand2_1``, ``nor2_1``, ``inv_1``
+Set and hold                         ``a21oi_1``, ``inv_1``
+STATUS read of bit 4                 ``a21oi_1``, ``inv_1`` on the read term's free input
+ID version bit 9 set                 ``inv_1``, ``nand2_1``
+ID version bit 8 cleared             ``inv_1`` with its input left tied, as a constant 1
+===================================  ==================================================
+
+The clear is built from the access decode's strong nets, because the STATUS
+write net is driven by a ``nor2b_1`` whose four loads leave no room for a
+fifth under the 1.0 ns transition limit. The flop follows the nearest
+register-file flop of its leaf in that flop's ``clk`` chain, so shift needs
+no lockup latch and the chain table gains one entry. Only the changed nets
+lose their wires and are routed again. Cells and fill keep their places and
+masters, so the change lies in mcon, met1 to met4 and their vias, since every
+signal pin of the kit's cells is on li1. A diode would be a new cell, so an
+antenna fault stops the change.
+
+The changed netlist is proved equivalent to the patched RTL, and so is the
+patched RTL's own synthesis, which sign-off takes as its reference. The
+revision's RTL, model and testbench are the released ones with the patches
+of ``eco/metal/`` applied to copies.
