@@ -71,3 +71,6 @@ test-mutant-proofs:
 	else \
 	    echo "test-mutant-proofs: FAIL, mutant $(MUTANT_CAUGHT) gave exit $$status where 1 is due" >&2; exit 1; \
 	fi
+
+# scheduler bench of mutant 22
+include mutants/sched_bench.mk

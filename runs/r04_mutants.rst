@@ -224,3 +224,96 @@ stays listed as a survivor that is killable at the scheduler's ports.
 catches, and passes only when the checker finds it not equivalent (exit 1);
 it did (``res_valid`` differs). The mutant check's score is unchanged, 28 of
 30 and 18 of 20, because the mutant tool counts both as survivors.
+
+5. Mutant 22 at the block's ports
+=================================
+
+``lane_phase`` is read only by the crossbar, where it selects which pair of
+a lane's word registers takes the bank data on an edge of ``gclk_xbar`` and
+which half of each word goes to the lane. With mutant 22, lane 1 takes
+reference words and holds its lag words on every edge of ``gclk_xbar``
+while the scheduler is idle, as happens whenever capture runs that clock
+between correlations. Counted from the launch edge, both designs hold the
+same four words in lane 1 after the edge into cycle 5, and the lane's
+inputs agree from cycle 6. The lane's first lag sample arrives in cycle 8
+and its first MAC cycle is cycle 24, so its 16 taps then hold only samples
+of the job. A reference sample reaches the accumulators only through a
+product, which is zero outside the MAC cycles, and no clock gate enable,
+bank pin or other unit depends on ``lane_phase``. No stimulus at the
+block's ports can therefore reveal the mutant. This rests on the reading
+and the runs below, not on a proof, since the block-level proofs of
+section 4 gave no answer.
+
+The runs used a scratch copy of the RTL with ``tests/cases/mutant_22.patch``.
+In the lockstep runs the frozen and the mutated block run side by side in
+one simulation, every output is compared at both edges of both clocks by
+the wrapper of the grade's lockstep runs, and lane 1's crossbar words,
+inputs, taps, sums, scan outputs and the estimates of all lanes are
+compared in every cycle. Each random run sends 25 lines of pulse echoes
+with random delays and noise, early ``s_axis_tlast``, gaps and idle
+periods, with writes of WINDOW, GAIN, THRESHOLD and CLEAR and with
+``corr_ready`` held low or toggled. ``scan_en`` is toggled in 6 of the 8
+seeds, and 4 seeds apply 16 core resets between them. In the two-state runs
+each design was built on its own, and every change of an output, lane 1's
+taps at each first product and its tap and digit inputs in each MAC cycle
+were written out and compared. The same comparison finds mutant 17 (47,037
+differing lines).
+
+The results are given below.
+
+==========================  =====  ======================================  =============
+Runs                        Count  Lane 1, cycles a run that differ        Block's ports
+==========================  =====  ======================================  =============
+bench runs in lockstep,     22     ``lane_phase`` 4,587 to 20,660,         equal
+from X and from zeros              words up to 9,461, taps and sums 0
+random runs in lockstep,    16     ``lane_phase`` 32,378 to 50,686,        equal
+from X and from zeros              words up to 38,953, taps and sums 0
+random runs in two states,  16     taps at 410 to 1,173 first products     equal
+all ones and random start          a run, none differ
+==========================  =====  ======================================  =============
+
+The test of mutant 22 therefore stays at the scheduler's ports.
+``tests/sched_bench/pac_sched_tb.sv`` drives ``pac_sched`` alone through a
+clock gate that is open in reset, while ``busy`` is high, and on a random
+wake that stands for capture. After every edge of the gated clock it checks
+that ``lane_phase`` is 0 on all five lanes in reset and after an edge with
+``busy`` low, and that during a job it is 0 after the launch edge and then
+alternates on every edge. Eight jobs with idle gaps of 0 to 40 cycles, a
+core reset in the middle of a ninth and one job after it take less than a
+second. ``make sched-bench`` runs the bench on the frozen scheduler, and
+``make test-sched-bench`` runs it on a copy with the mutant's patch and
+passes only when the bench fails on ``lane_phase``, not on a build fault or
+its watchdog.
+
+.. code-block:: text
+
+   sched-bench: 10 launches and 9 whole jobs, gclk edges judged: 22814 in jobs, 100 idle, 6 in reset
+   sched-bench: PASS
+   sched-bench: lane_phase 00010 after a gclk edge with the scheduler idle, expected all 0 (50.0 ns)
+   test-sched-bench: PASS, the scheduler with mutant 22 fails on lane_phase
+
+The mutated scheduler fails at 110 edges, which are the 100 idle edges and
+the 10 launch edges. A missing bench, a time-out, and a patch that leaves
+the scheduler unchanged (mutant 95) each fail the targets.
+
+The sign-off command counts only the design's bench, which is unchanged,
+and takes further benches only of the block's top. The mutant run
+``signoff run signoff/pac.toml -j 6 --only mutants --out build/mutant22/score``
+(214 s) read the working tree of commit 1125078, which also held an
+uncommitted change of ``tb/pac_tb_resets.svh``. It left the survivors of
+section 3, 10 and 22 in the draw over all modules and 95 and 106 in
+control logic. The state of mutant 22 before and after the new bench is
+given below.
+
+=====================================  ==================================  ==================================
+Check                                  Before                              After
+=====================================  ==================================  ==================================
+sign-off mutant score                  survivor, 28 of 30 and 18 of 20     survivor, 28 of 30 and 18 of 20
+module proof (``make mutant-proofs``)  not equivalent at ``pac_sched``     unchanged
+block-level proof                      no answer                           unchanged
+scheduler bench                        none                                killed (``make test-sched-bench``)
+=====================================  ==================================  ==================================
+
+The random and two-state runs were scratch work and are not kept. Only
+five lanes were run, and the two-state runs give the unknown read data of
+the SRAM model the simulator's fixed values.
