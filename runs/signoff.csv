@@ -59,3 +59,23 @@ pac_eco,setup_slack_ns,0.606303
 pac_eco,synth_cells,60022
 pac_eco,timed_endpoints,62875
 pac_eco,wire_length_um,3.87826e+06
+pac_eco_spares,bench_idle_end_ns,156040
+pac_eco_spares,bench_idle_start_ns,153040
+pac_eco_spares,bench_lanes,5
+pac_eco_spares,bench_latency_cycles,2705
+pac_eco_spares,bench_line_interval_cycles,3476
+pac_eco_spares,cell_area_um2,865217
+pac_eco_spares,core_area_um2,4.67123e+06
+pac_eco_spares,die_area_um2,4.76364e+06
+pac_eco_spares,excepted_endpoints,1610
+pac_eco_spares,exceptions,14
+pac_eco_spares,hold_slack_ns,0.05022
+pac_eco_spares,latency_over_correlation_cycles,285
+pac_eco_spares,line_interval_over_correlation_cycles,1056
+pac_eco_spares,max_delays_ns,50
+pac_eco_spares,period_ns,10
+pac_eco_spares,power_mw,177.026
+pac_eco_spares,setup_slack_ns,0.606304
+pac_eco_spares,synth_cells,60022
+pac_eco_spares,timed_endpoints,62875
+pac_eco_spares,wire_length_um,3.88246e+06
