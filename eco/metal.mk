@@ -168,3 +168,43 @@ test-equiv-given: $(EQUIV_REF)
 	else \
 	    echo "test-equiv: FAIL, the damaged copy of $(notdir $(GIVEN_NETLIST)) gave exit $$status where 1 is due" >&2; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Bench of the change
+# ----------------------------------------------------------------------------
+
+# The revision's vectors are the generator's output with the patched model,
+# and must match it but for the command in their first line.
+METAL_CASES      ?= tests/cases/metal
+
+.PHONY: check-metal-cases test-check-metal-cases test-metal-rejected
+check-metal-cases: metal-eco-sources
+	@rm -rf $(METAL_DIR)/cases && mkdir -p $(METAL_DIR)/cases
+	python3 tests/cases/gen_cases.py --model $(METAL_MODEL_DIR) --out $(METAL_DIR)/cases
+	@test -n "$$(ls $(METAL_CASES))" || { echo "check-metal-cases: $(METAL_CASES) is empty" >&2; exit 1; }
+	@diff -q <(ls $(METAL_CASES)) <(ls $(METAL_DIR)/cases) > /dev/null \
+	    || { echo "check-metal-cases: $(METAL_CASES) holds other files than the generator writes" >&2; exit 1; }
+	@for file in $$(ls $(METAL_DIR)/cases); do \
+	    cmp -s <(tail -n +2 $(METAL_CASES)/$$file) <(tail -n +2 $(METAL_DIR)/cases/$$file) \
+	        || { echo "check-metal-cases: $(METAL_CASES)/$$file differs from the patched model's" >&2; exit 1; }; \
+	done
+	@echo "check-metal-cases: $(METAL_CASES) matches the patched model"
+
+# A copy with one word of the edges run's script changed from 0x10 to 0 must
+# fail.
+test-check-metal-cases: metal-eco-sources
+	@rm -rf build/test_metal_cases && cp -r tests/cases/metal build/test_metal_cases
+	python3 -c "import sys; p = sys.argv[1]; t = open(p).read(); \
+	    assert t.count('00000010') >= 1, 'no STATUS value 0x10 in ' + p; \
+	    open(p, 'w').write(t.replace('00000010', '00000000', 1))" build/test_metal_cases/edges_script.hex
+	@! $(MAKE) --no-print-directory check-metal-cases METAL_CASES=build/test_metal_cases \
+	    > build/test_metal_cases.log 2>&1 \
+	    || { echo "test-check-metal-cases: the stale copy passed" >&2; exit 1; }
+	@grep -q 'edges_script.hex differs' build/test_metal_cases.log \
+	    || { echo "test-check-metal-cases: failed for another reason" >&2; cat build/test_metal_cases.log; exit 1; }
+	@echo "test-check-metal-cases: a changed word fails as it must"
+
+# The patched bench must pass on the patched RTL and fail on each wrong copy
+# of the register file in tests/cases/rejected_*.patch.
+test-metal-rejected:
+	bash tests/rejected/run.sh --build "$(SIM_BUILD)" --jobs $(SIGNOFF_CORES) --out build/test_metal_rejected

@@ -6,7 +6,8 @@
   //  Register values and limits
   // ------------------------------------------------------------------------
 
-  localparam logic [31:0] ID_FIXED         = 32'h5AC1_0100;
+  localparam logic [7:0]  ID_VERSION       = 8'h01;
+  localparam logic [31:0] ID_FIXED         = {16'h5AC1, ID_VERSION, 8'h00};
   localparam logic [31:0] ID_FIXED_MASK    = 32'hFFFF_FFF0;
   localparam logic [31:0] GAIN_RESET       = 32'h0000_0080;
   localparam logic [31:0] WINDOW_RESET     = 32'h593E_2308;
@@ -195,7 +196,9 @@
     logic [31:0] data;
     bit          ok;
     port_access(1'b0, REG_ID, 32'h0, data, ok);
-    if (ok && ((data & ID_FIXED_MASK) !== ID_FIXED || data[3:0] < 2 || data[3:0] > 5))
+    if (ok && data[15:8] !== ID_VERSION)
+      bench_fail($sformatf("%s: ID read %h, version %02h instead of %02h", what, data, data[15:8], ID_VERSION));
+    else if (ok && ((data & ID_FIXED_MASK) !== ID_FIXED || data[3:0] < 2 || data[3:0] > 5))
       bench_fail($sformatf("%s: ID read %h", what, data));
   endtask
 
