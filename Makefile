@@ -133,11 +133,12 @@ check-excerpts:
 test-check-excerpts:
 	bash tests/check_excerpts/run.sh build/test_check_excerpts $(EXCERPTS)
 
-# Every revision: the base to GDS, the next stepping's ECO on it, and the
-# 125 MHz grade. For each, the whole sign-off run first, then the project's
-# own checks of what it does not measure; then the hand-off views of all
-# three. Every one runs, and the target fails if any of them failed.
-# `make release` adds the release bars of the sign-off command.
+# Every revision: the base to GDS, the next stepping's ECO on it, the next
+# stepping with spares, the metal-only change on that, and the 125 MHz
+# grade. For each, the whole sign-off run first, then the project's own
+# checks of what it does not measure; then the hand-off views of all. Every
+# one runs, and the target fails if any of them failed. `make release` adds
+# the release bars of the sign-off command.
 PROJECT_CHECKS := check-floorplan layout-checks fourstate equiv gate-rules
 ECO_CONFIG     := signoff/$(TOP)_eco.toml
 SIGNOFF_FLAGS  ?=
@@ -153,21 +154,23 @@ gate-rules:
 test-gate-rules:
 	$(GATE_RULES) --bad --out build/gate_rules_bad
 
-signoff: synth layout eco grade-final
+# $(call signoff_revision,CONFIG,NAME,CHECKS)
+signoff_revision = $(SIGNOFF) run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff:$(2)"; \
+                   for check in $(3); do \
+                       $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+                   done
+
+signoff: synth layout eco eco-spares metal-eco grade-final
 	@failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff:base"; \
-	for check in $(PROJECT_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff:eco"; \
-	for check in $(ECO_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
+	$(call signoff_revision,$(SIGNOFF_CONFIG),base,$(PROJECT_CHECKS)); \
+	$(call signoff_revision,$(ECO_CONFIG),eco,$(ECO_CHECKS)); \
+	$(call signoff_revision,$(SPARES_CONFIG),spares,$(SPARES_CHECKS)); \
+	$(call signoff_revision,$(METAL_CONFIG),metal,$(METAL_CHECKS)); \
 	$(MAKE) --no-print-directory grade-signoff || failed="$$failed signoff:grade"; \
 	$(MAKE) --no-print-directory grade-checks || failed="$$failed grade-checks"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
-	echo "make signoff: the base, the ECO and the 125 MHz grade pass"
+	echo "make signoff: the base, the ECO, the spares, the metal change and the 125 MHz grade pass"
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release

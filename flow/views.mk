@@ -1,5 +1,5 @@
 # ============================================================================
-# views.mk : hand-off views of the base and ECO revisions
+# views.mk : hand-off views of the base and its revisions
 # ============================================================================
 
 # Included at the end of flow/route.mk. The sessions run like the layout
@@ -48,12 +48,38 @@ VIEWS_ECO_FUNC       = $(ECO_SDC_FUNC)
 VIEWS_ECO_SHIFT      = $(ECO_SDC_SHIFT)
 VIEWS_ECO_READS      = $(ECO_SDCS)
 
+# Next stepping with spares, its tape-out database
+SPARES_DIR          ?= $(BUILD)/eco_spares
+VIEWS_SPARES_HOME    = $(SPARES_DIR)
+VIEWS_SPARES_DB      = $(SPARES_ODB)
+VIEWS_SPARES_DEF     = $(SPARES_DEF)
+VIEWS_SPARES_NETLIST = $(SPARES_NETLIST)
+VIEWS_SPARES_GDS     = $(SPARES_GDS)
+VIEWS_SPARES_FUNC    = $(ECO_SDC_FUNC)
+VIEWS_SPARES_SHIFT   = $(ECO_SDC_SHIFT)
+VIEWS_SPARES_READS   = $(ECO_SDCS)
+
+# Metal-only change on it
+METAL_DIR           ?= $(BUILD)/metal_eco
+VIEWS_METAL_HOME     = $(METAL_DIR)
+VIEWS_METAL_DB       = $(METAL_ODB)
+VIEWS_METAL_DEF      = $(METAL_DEF)
+VIEWS_METAL_NETLIST  = $(METAL_NETLIST)
+VIEWS_METAL_GDS      = $(METAL_GDS)
+VIEWS_METAL_FUNC     = $(ECO_SDC_FUNC)
+VIEWS_METAL_SHIFT    = $(ECO_SDC_SHIFT)
+VIEWS_METAL_READS    = $(ECO_SDCS)
+
 # A revision's layout is read from SOURCE, its home folder unless another
 # copy of the layout is named, and its views are written under OUT.
 VIEWS_BASE_SOURCE   ?= $(VIEWS_BASE_HOME)
 VIEWS_BASE_OUT      ?= $(BUILD)
 VIEWS_ECO_SOURCE    ?= $(VIEWS_ECO_HOME)
 VIEWS_ECO_OUT       ?= $(ECO_DIR)
+VIEWS_SPARES_SOURCE ?= $(VIEWS_SPARES_HOME)
+VIEWS_SPARES_OUT    ?= $(SPARES_DIR)
+VIEWS_METAL_SOURCE  ?= $(VIEWS_METAL_HOME)
+VIEWS_METAL_OUT     ?= $(METAL_DIR)
 
 # $(call view_input,REVISION,FILE)
 view_input = $(patsubst $(VIEWS_$(1)_HOME)/%,$(VIEWS_$(1)_SOURCE)/%,$(VIEWS_$(1)_$(2)))
@@ -224,22 +250,28 @@ endef
 
 $(eval $(call views_rules,BASE,base))
 $(eval $(call views_rules,ECO,eco))
+$(eval $(call views_rules,SPARES,spares))
+$(eval $(call views_rules,METAL,metal))
 
 # ----------------------------------------------------------------------------
-# Both revisions
+# Every revision
 # ----------------------------------------------------------------------------
 
-# The chip takes either revision in the same place, so the two abstracts
-# must match line for line but for the pins' antenna areas, which the ECO's
+# The chip takes any revision in the same place, so each abstract must match
+# the base's line for line but for the pins' antenna areas, which the ECO's
 # buffers can change.
-VIEWS_SAME_ABSTRACT := $(views_eco_work)/same_abstract
+# $(call same_abstract,NAME)
+define same_abstract
+$(views_$(1)_work)/same_abstract: $(views_base_lef) $(views_$(1)_lef)
+	@echo "views $(1): same_abstract"
+	@diff <(grep -v ANTENNA $(views_base_lef)) <(grep -v ANTENNA $(views_$(1)_lef)) > $$@.diff \
+	    || { head -n 20 $$@.diff; echo "make: the $(1) abstract differs from the base's" >&2; exit 1; }
+	@echo "views: $(views_$(1)_lef) matches $(views_base_lef) but for antenna areas"
+	@touch $$@
+endef
 
-$(VIEWS_SAME_ABSTRACT): $(views_base_lef) $(views_eco_lef)
-	@echo "views: same_abstract"
-	@diff <(grep -v ANTENNA $(views_base_lef)) <(grep -v ANTENNA $(views_eco_lef)) > $@.diff \
-	    || { head -n 20 $@.diff; echo "make: the ECO's abstract differs from the base's" >&2; exit 1; }
-	@echo "views: $(views_eco_lef) matches $(views_base_lef) but for antenna areas"
-	@touch $@
+$(foreach name,eco spares metal,$(eval $(call same_abstract,$(name))))
+VIEWS_SAME_ABSTRACT := $(foreach name,eco spares metal,$(views_$(name)_work)/same_abstract)
 
 .PHONY: views
-views: views-base views-eco $(VIEWS_SAME_ABSTRACT)
+views: views-base views-eco views-spares views-metal $(VIEWS_SAME_ABSTRACT)
