@@ -12,8 +12,9 @@ through the plan: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's
 own hazards. Only faults shown by a failing case are kept. The fixes are part
 of the Hearst-PAC Design Plan and the Hearst-PAC Interface Specification.
-Faults found later in the design and the flow are listed in section 4, and
-those found in the plan of the 125 MHz grade in section 5.
+Faults found later in the design and the flow are listed in section 4,
+those found in the plan of the 125 MHz grade in section 5, and those found
+in the plan of the spare cells and the metal-only change in section 6.
 
 Bench runs are named by the testbench's ``+test`` argument. Layout findings
 are covered by the floorplan check that CI runs
@@ -314,9 +315,9 @@ L3 and L4 are serious, because each stopped the layout.
        core during a correlation. The clock gate and busy rules are checked
        from inside the RTL. Two of the survivors change no port and no gated
        clock edge in any run. Mutant 95 is proved equivalent at its module's
-       ports. Mutant 22 is not equivalent at the scheduler's ports and can
-       be killed there, and its effect at the block's ports is not decided.
-       The design and the bench are unchanged.
+       ports. Mutant 22 is not equivalent at the scheduler's ports and is
+       killed there by a bench of its own (L14), and runs find no effect at
+       the block's ports. The design is unchanged.
      - the mutant check (``make mutants``, 28 of 30 and 18 of 20),
        ``make gate-rules``, ``make mutant-proofs`` (95 proved, 22 not
        equivalent) and ``make test-mutant-proofs``, runs record 04
@@ -370,6 +371,24 @@ L3 and L4 are serious, because each stopped the layout.
        and the bench are unchanged.
      - ``make mutant-proofs``, ``make test-mutant-proofs`` (CI), runs
        record 04, section 4
+   * - L14
+     - Mutant 22 survived, and the module proof showed it killable at the
+       scheduler's ports (``lane_phase[1]`` high while idle).
+     - minor
+     - Lockstep and two-state runs of the bench's runs and of random
+       traffic find no effect at the block's ports, since every word that
+       the mutant loads is replaced before a lane uses it. A bench of the
+       scheduler alone checks ``lane_phase`` after every gated-clock edge
+       and fails on the mutant. The sign-off score counts only the block's
+       bench, so mutant 22 stays a survivor there.
+     - ``make sched-bench`` and ``make test-sched-bench`` (CI), runs
+       record 04, section 5
+   * - L15
+     - The README gave "met" for maximum transition.
+     - minor
+     - Each revision's table gives the worst transition, its pin and its
+       corner, from the release run.
+     - README
 
 5. Findings on the 125 MHz grade
 ================================
@@ -442,7 +461,78 @@ grade miss its outline, its timing or the base's behaviour unseen.
        because the bench reads REJECTS once, long after its last count;
        only the proof catches that patch (tests/cases/README.rst)
 
-6. Checked without fault
+6. Findings on the spare cells and the metal-only change
+========================================================
+
+The plan of the spare cells and of the metal-only change (Hearst-PAC Design
+Plan, section 8) was read against the release process, the sign-off
+command's frozen table and the kit's layers. M1 is serious, because it would
+leave the next stepping's database in no release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Adding the spare stage to ``pac_eco`` makes ``make`` rebuild the next
+       stepping with about 700 more instances and a new GDS, so the
+       database and count of release 1.1 could no longer be rebuilt, and a
+       metal-only change would rest on a database that no release holds.
+     - serious
+     - ``pac_eco`` stays as released. The spares form the revision
+       ``pac_eco_spares``, started from ``pac_eco``'s final database and
+       frozen against it except the spares, with the hold and transition
+       cells and the spares counted together against the base's 4%.
+       ``pac_metal_eco`` starts from it.
+     - the byte-identity of the released builds in the release record, the
+       frozen check of ``pac_eco_spares``, and ``make check-spares-changes``
+   * - M2
+     - A frozen table in a limits file: a configuration that includes it
+       cannot set another start, and sign-off stops with the start set
+       twice.
+     - minor
+     - Each configuration sets its own frozen table, and no limits file
+       holds one.
+     - ``signoff validate`` of ``signoff/pac_eco_spares.toml`` and
+       ``signoff/pac_metal_eco.toml``, and their whole runs
+   * - M3
+     - A used spare keeps its spare name. The scan check's exclusions find
+       spares by ``spare_*``, so a change that left the new flop out of its
+       chain would still pass.
+     - minor
+     - Every used spare is renamed after its register or function, which
+       changes no mask, and exclusions name unused spares only.
+       ``make check-metal-eco-changes`` fails on a used spare with its
+       spare name.
+     - ``make metal-scan-shift-sim`` and ``make test-metal-scan-shift-sim``,
+       which fails on a netlist with the new flop left out of its chain and
+       on a chain table without it, and ``make test-check-metal-eco-changes``
+   * - M4
+     - Every signal pin of a sky130hd cell is on li1, so each new connection
+       and each removed tie changes an mcon cut, and freezing li1 and mcon
+       by layer would fail at every reconnected pin.
+     - minor
+     - The change lies in mcon, met1 to met4 and their vias. Cells and fill
+       are held as base layers, and met5 and via4 by layer.
+     - the frozen check of ``pac_metal_eco`` (base layers, met5 and via4),
+       and ``make check-metal-eco-changes``
+   * - M5
+     - A chain hop across clocks in shift. If the new flop joins the chain
+       of the ``reg_clk`` flops, the hop between the two trees misses hold
+       in shift by their difference in insertion, and no group holds a
+       lockup latch.
+     - minor
+     - The flop joins the chain of the register-file flop on its own
+       ``clk`` leaf, right after it.
+     - hold in shift at ff_n40C_1v95 in the sign-off run of
+       ``pac_metal_eco``, and ``make metal-scan-shift-sim``
+
+7. Checked without fault
 ========================
 
 These parts of the plan were recomputed and found correct: bank packing and
