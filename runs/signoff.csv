@@ -79,3 +79,23 @@ pac_eco_spares,setup_slack_ns,0.606304
 pac_eco_spares,synth_cells,60022
 pac_eco_spares,timed_endpoints,62875
 pac_eco_spares,wire_length_um,3.88246e+06
+pac_metal_eco,bench_idle_end_ns,156040
+pac_metal_eco,bench_idle_start_ns,153040
+pac_metal_eco,bench_lanes,5
+pac_metal_eco,bench_latency_cycles,2705
+pac_metal_eco,bench_line_interval_cycles,3476
+pac_metal_eco,cell_area_um2,865217
+pac_metal_eco,core_area_um2,4.67123e+06
+pac_metal_eco,die_area_um2,4.76364e+06
+pac_metal_eco,excepted_endpoints,1616
+pac_metal_eco,exceptions,14
+pac_metal_eco,hold_slack_ns,0.05022
+pac_metal_eco,latency_over_correlation_cycles,285
+pac_metal_eco,line_interval_over_correlation_cycles,1056
+pac_metal_eco,max_delays_ns,50
+pac_metal_eco,period_ns,10
+pac_metal_eco,power_mw,177.036
+pac_metal_eco,setup_slack_ns,0.606304
+pac_metal_eco,synth_cells,59898
+pac_metal_eco,timed_endpoints,62881
+pac_metal_eco,wire_length_um,3.88362e+06
