@@ -96,6 +96,7 @@ define metal_run
 endef
 
 $(METAL_DIR)/1_change.odb: $(METAL_START) $(SCAN_CHAINS) eco/metal/1_change.tcl $(ECO_COMMON)
+	@mkdir -p $(METAL_FINAL_DIR)
 	$(call metal_run,eco/metal/1_change.tcl,1_change,METAL_START=$< METAL_STAGE_DB=$@ \
 	    METAL_CHAINS_IN=$(SCAN_CHAINS) METAL_CHAINS_OUT=$(METAL_CHAINS) METAL_CHANGES=$(METAL_CHANGES))
 
