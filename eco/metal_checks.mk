@@ -107,3 +107,36 @@ test-metal-scan-shift-sim: $(METAL_NETLIST) $(METAL_CHAINS)
 test-check-metal-clock-tree: $(METAL_DEF) $(METAL_SPEFS) $(ECO_SRAM_LIB) $(ECO_SRAM_LEF)
 	python3 tests/check_clock_tree/run.py --def $(METAL_DEF) --out $(METAL_CHECKS_DIR)/test_check_clock_tree \
 	    -- $(call revision_clock_tree,$(METAL_DEF),$(METAL_SPEF_ARGS))
+
+# ----------------------------------------------------------------------------
+# Worst transitions of every revision
+# ----------------------------------------------------------------------------
+
+# Sign-off's electrical check orders pins by slack against each pin's own
+# limit, where the SRAMs' 0.04 ns dominates, so the worst transitions of the
+# cells are read by the ECO's survey: each mode and corner in a session of
+# its own, on sign-off's extraction rules.
+# $(call revision_survey,NAME,DIR,DB,MODE,CORNER)
+define revision_survey
+$(2)/survey/$(4)_$(5).tsv: $(3) $(2)/parasitics/$(5).spef $$(ECO_SDCS) $$(ECO_SRAM_LIB) eco/survey.tcl $$(ECO_COMMON)
+	@mkdir -p $$(@D) $(2)/logs
+	$$(SPARES_ENV) ECO_DB=$(3) ECO_SPEF=$(2)/parasitics/$(5).spef ECO_SDC=constraints/pac_eco_$(4).sdc \
+	    ECO_MODE=$(4) ECO_CORNER=$(5) ECO_OUT=$$@ \
+	    $$(call place_and_route,eco/survey.tcl,$(2)/logs/survey_$(4)_$(5).log) > /dev/null \
+	    || { tail -n 30 $(2)/logs/survey_$(4)_$(5).log; exit 1; }
+endef
+
+$(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS), \
+    $(eval $(call revision_survey,spares,$(SPARES_DIR),$(SPARES_ODB),$(mode),$(corner))) \
+    $(eval $(call revision_survey,metal,$(METAL_DIR),$(METAL_ODB),$(mode),$(corner)))))
+
+SURVEY_TABLES     = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(1)/survey/$(mode)_$(corner).tsv))
+GRADE_SURVEY_DIR := build/pac_125/eco/after
+
+.PHONY: transition-survey
+transition-survey: $(call SURVEY_TABLES,$(ECO_DIR)/before) $(call SURVEY_TABLES,$(ECO_DIR)/after) \
+                   $(call SURVEY_TABLES,$(SPARES_DIR)) $(call SURVEY_TABLES,$(METAL_DIR))
+	python3 scripts/transition_table.py \
+	    --revision pac=$(ECO_DIR)/before/survey --revision pac_eco=$(ECO_DIR)/after/survey \
+	    --revision pac_eco_spares=$(SPARES_DIR)/survey --revision pac_metal_eco=$(METAL_DIR)/survey \
+	    $(if $(wildcard $(GRADE_SURVEY_DIR)/survey),--revision pac_125=$(GRADE_SURVEY_DIR)/survey)
