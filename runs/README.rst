@@ -29,6 +29,7 @@ Run   Commit     Stage reached      WNS (ns)   TNS (ns)  Hold (ns)  Overflow    
 10    01b9556    power analysis     n/a        n/a       n/a        n/a          n/a    n/a           r10_power
 11    9bde793    grade close [5]    +0.25      0         +0.06      0 [6]        0      0.88          r11_grade_closure
 12    e69b3af    release 1.1 [7]    +0.25      0         +0.05      0 [6]        0      0.86 [7]      r12_release_1_1
+13    c687cde    release 1.2 [8]    +0.25      0         +0.05      0 [6]        0      0.87 [8]      r13_release_1_2
 ====  =========  =================  =========  ========  =========  ===========  =====  ============  ==================
 
 Notes:
@@ -57,3 +58,8 @@ Notes:
    with the release bars. Slack is the worst of the three (grade's setup,
    ECO's hold), and area the base's. Each revision's figures are in the
    record.
+8. The release run of the five revisions, each signed off with the release
+   bars: the base, the ECO, the ECO with spare cells, the metal-only change
+   on it and the grade. Slack is the worst of the five (grade's setup,
+   ECO's hold), and area that of the spares and the metal change. The base,
+   the ECO and the grade are byte-identical to release 1.1.

@@ -317,3 +317,10 @@ scheduler bench                        none                                kille
 The random and two-state runs were scratch work and are not kept. Only
 five lanes were run, and the two-state runs give the unknown read data of
 the SRAM model the simulator's fixed values.
+
+The release run of release 1.2 (commit c687cde, run 13) drew the same
+score with the committed bench: 28 of 30 and 18 of 20 in the base, the ECO,
+the spares and the grade, with survivors 10, 22, 95 and 106. The metal
+revision's draw over its patched RTL scored 27 of 30 and 18 of 20, with
+mutant 9 (bit 10 of LINES.PROCESSED stuck at 0) as a fifth survivor, which
+only 1,024 processed lines could show (run 13, section 3).
