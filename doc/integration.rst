@@ -217,23 +217,30 @@ with that reason in the sign-off configuration.
 
 Each revision is handed off as its own set of views, written from its own
 routed database after fill. The chip takes the base set for the current
-stepping and the ECO set for the next. ``make views-base`` and
-``make views-eco`` write one set each, and ``make views`` writes both. No
-view is committed. The two sets are listed below.
+stepping. For the next stepping it takes the set of ``pac_eco_spares``, the
+tape-out database from release 1.2 on, or that of ``pac_metal_eco`` where
+the metal revision with STATUS.REJECTED is wanted. The ECO set of release
+1.1 stays available. ``make views-base``, ``make views-eco``,
+``make views-spares`` and ``make views-metal`` write one set each, and
+``make views`` writes all of them and the grade's. No view is committed.
+The sets are listed below.
 
-========  ================  ==============================  ======================================  ========================
-Set       Stepping          Database                        Constraints                             Folder
-========  ================  ==============================  ======================================  ========================
-Base      current           ``build/pac/8_finish.odb``      ``constraints/pac_func.sdc``,           ``build/pac/views/``
-                                                            ``constraints/pac_shift.sdc``
-ECO       next              ``build/pac/eco/6_finish.odb``  ``constraints/pac_eco_func.sdc``,       ``build/pac/eco/views/``
-                                                            ``constraints/pac_eco_shift.sdc``
-========  ================  ==============================  ======================================  ========================
+======  ==============  =====================================  =================================  ===============================
+Set     Stepping        Database                               Constraints                        Folder
+======  ==============  =====================================  =================================  ===============================
+Base    current         ``build/pac/8_finish.odb``             ``constraints/pac_func.sdc``,      ``build/pac/views/``
+                                                               ``constraints/pac_shift.sdc``
+ECO     next            ``build/pac/eco/6_finish.odb``         ``constraints/pac_eco_func.sdc``,  ``build/pac/eco/views/``
+                                                               ``constraints/pac_eco_shift.sdc``
+Spares  next, tape-out  ``build/pac/eco_spares/3_finish.odb``  the ECO's                          ``build/pac/eco_spares/views/``
+Metal   next, metal     ``build/pac/metal_eco/2_route.odb``    the ECO's                          ``build/pac/metal_eco/views/``
+======  ==============  =====================================  =================================  ===============================
 
-The ECO database is written by ``make eco`` from the routed base, in the
-folder given by ``ECO_DIR``. Both folders hold the files below under the same
-names, with the same cell and library names, so the chip changes revision by
-changing the folder. The corners are ss_100C_1v60, tt_025C_1v80 and
+The ECO database is written by ``make eco`` from the routed base, the
+spares database by ``make eco-spares`` from the ECO's, and the metal
+revision's by ``make metal-eco`` from the spares database. Every folder
+holds the files below under the same names, with the same cell and library
+names, so the chip changes revision by changing the folder. The corners are ss_100C_1v60, tt_025C_1v80 and
 ff_n40C_1v95, and the modes are functional (``func``) and scan shift
 (``shift``).
 
@@ -288,6 +295,32 @@ buffer can change, and ``make views`` fails otherwise. The timing views of
 each revision limit the transition at every pin to that revision's maximum,
 so in the next stepping the chip must drive the block's inputs within
 1.0 ns.
+
+The spares revision and the metal revision keep the ECO's limits and
+differ from it as below (Hearst-PAC Design Plan, section 8).
+
+===============================  ============================================  ============================================
+Item                             Spares (``pac_eco_spares``)                   Metal (``pac_metal_eco``)
+===============================  ============================================  ============================================
+Start                            the ECO's final layout                        the spares' final layout
+Cells                            the ECO's, and 48 groups of 14 spare cells    the spares', with 11 spares connected and
+                                 (672 cells, 6,486 um2) in free sites          renamed; no cell moved or remastered
+Connections of the spares        inputs tied low, outputs open, clocks tied,   the 11 used spares in the change's nets,
+                                 in no scan chain                              the other 661 as before
+Masks that differ                every layer that holds the spares and their   mcon, met1 to met4 and their vias
+                                 tie nets
+Function                         the ECO's                                     STATUS bit 4 REJECTED and ID version 0x02
+                                                                               (Interface Specification, section 3.3)
+Scan                             the ECO's 14 chains                           chain 8 one flop longer (1,184 flops)
+Outline, pins, grid, tree        the ECO's                                     the ECO's, with one more sink on a ``clk``
+                                                                               leaf of the register file
+===============================  ============================================  ============================================
+
+Unused spares are named ``spare_g<group>_<cell>``, and a metal change
+renames every spare that it uses after its register or function, so the
+chip's tools can find the free spares by name. The abstracts of both
+revisions are the base's but for antenna areas, and ``make views`` fails
+otherwise.
 
 6.2 Timing views
 ----------------
@@ -386,6 +419,19 @@ SPEF                        ``pac_ss_100C_1v60.spef``, ``pac_tt_025C_1v80.spef``
 SDC                         ``pac.sdc`` (functional), ``pac_shift.sdc`` (scan shift)
 ==========================  ==================================================================
 
+6.7 Views of release 1.2
+------------------------
+
+Release 1.2 hands off five sets of views, one for each revision, each
+written and read back by ``make views`` in the release run from commit
+c687cde. The base, ECO and grade sets are built from layouts that are
+byte-identical to those of release 1.1. The two new sets are the spares'
+(``build/pac/eco_spares/views/``, from ``build/pac/eco_spares/3_finish.odb``)
+and the metal revision's (``build/pac/metal_eco/views/``, from
+``build/pac/metal_eco/2_route.odb``), both with the ECO's constraints.
+Each holds the files of section 6.6 under the same names, and the
+abstracts of both match the base's but for the pins' antenna areas.
+
 7. Sign-off
 ===========
 
@@ -397,10 +443,17 @@ not part of the repository. Its configuration for the base revision is
 are the base's with the limits of section 6.1, and whose frozen table starts
 from the routed base. Both include the feed points of section 4.2 from
 ``signoff/pac.sources.toml``, which is written from the routed DEF.
-``make signoff`` builds the netlist and the layout from a clean checkout to
-GDS and runs the command, then the project's own checks: the floorplan
-check, the layout checks, the four-state simulation and the equivalence
-proofs.
+The spares revision and the metal revision have their own configurations,
+``signoff/pac_eco_spares.toml`` and ``signoff/pac_metal_eco.toml``, with the
+ECO's limits and each its own frozen table, started from the ECO's and the
+spares' final DEF. The metal revision reads its own design file,
+``designs/pac_metal_eco.json``, which names the patched copies of the RTL
+and the bench, and takes the patched RTL's own synthesis as the reference
+of its equivalence check. ``make signoff`` builds the netlist and the
+layout from a clean checkout to GDS and runs the command, then the
+project's own checks: the floorplan check, the layout checks, the
+four-state simulation and the equivalence proofs, and for the spares and
+the metal change the checks of the Hearst-PAC Design Plan, section 8.
 
 A revision is signed off only when the command ends with ``SIGNOFF PASS``
 and the project's own checks pass. Any target not yet met is listed in
@@ -523,7 +576,9 @@ sink of ``clk``, the SRAM clock pins included, to which the limits apply.
 The sign-off command's figures over the registers alone follow on their own
 lines. The figures come from the release run of release 1.1 at commit
 e69b3af (run 12), which gave those of release 1.0 for the base and the ECO
-and those of run 11 for the grade. The grade's power is measured with
+and those of run 11 for the grade, and the release run of release 1.2 at
+commit c687cde (run 13) gave them again. The spares and the metal change
+follow in section 9.2. The grade's power is measured with
 ``clk`` at 8 ns.
 
 ==============================================  =========  =========  =========  =========
@@ -558,7 +613,39 @@ data pins and 0.251 ns on clock pins. The base showed 650 transition misses
 and no hold or clock miss under the next stepping's limits (run 08), and the
 ECO added 117 buffers for them and 9 cells of antenna repair.
 
-9.2 Run times
+9.2 Spare cells and the metal change
+------------------------------------
+
+The spares and the metal change were measured in the release run of
+release 1.2 at commit c687cde by the project's checks. The spares keep the
+ECO's clock tree, and the metal change adds one sink to it. The figures
+are given below.
+
+=============================================  ============================  ============================
+Figure                                         Spares                        Metal change
+=============================================  ============================  ============================
+Spare groups, cells, area                      48, 672, 6,486 um2            the same, 11 cells used
+ECO cells and spares against the base          798 of 70,955 (1.125%)        798 of 70,955 (1.125%)
+Clock sinks of clk                             15,389                        15,390
+Clock insertion and skew, every sink, ss       4.064 ns, 0.444 ns            4.064 ns, 0.444 ns
+Clock-tree slew, worst, ss                     0.252 ns                      0.252 ns
+Setup and hold slack (sign-off)                +0.606 ns, +0.050 ns          +0.606 ns, +0.050 ns
+Power, full load, tt (sign-off, estimate)      177.03 mW                     177.04 mW
+Scan flops in chains                           15,460                        15,461 (chain 8: 1,184)
+Nets changed                                   48 tie nets added             26 (13 new, 13 reconnected)
+Wire of the changed nets                                                     2,188.8 um before, 3,346.4 um
+                                                                             after: +1,157.6 um
+Wire added by layer                                                          met1 +21.0, met2 +442.6,
+                                                                             met3 +443.8, met4 +250.3 um
+=============================================  ============================  ============================
+
+The 11 spares used are one ``sdfrtp_1``, two ``nand2_1``, one ``nor2_1``,
+two ``a21oi_1`` and five ``inv_1``, from groups 22, 36, 37 and 39, all
+around the register file. The router also laid again 3 nets whose pins did
+not change, on met1 to met4, which the frozen check allows. The cells
+themselves add about 0.01 mW to the full-load power.
+
+9.3 Run times
 -------------
 
 The whole sign-off runs of ``make signoff`` and ``make release`` run one
@@ -574,6 +661,7 @@ Run                                                    Commit   Jobs           W
 ``make release``, release 1.0                          01b9556  10             78 min         27 min base, 26 min ECO
 ``make signoff``, base, ECO and grade                  5d93d79  10             94 min         19 to 22 min of DRC in each
 ``make release``, release 1.1                          e69b3af  10             87 min         18 to 19 min each
+``make release``, release 1.2                          c687cde  10             132 min        16 to 22 min each, five
 Grade's whole sign-off with ``--record``               9bde793  10                            24 min
 Grade's whole sign-off                                 13646fd  10                            22 min
 ``.ci/run``                                            63537bc  8              25 min         8 min of it for the grade
