@@ -172,7 +172,9 @@ Excerpts of the reports are in runs/signoff/release12_*_excerpt.txt.
   fails on six wrong copies of the register file, but no drawn mutant of
   the sign-off check falls in the new logic. A read of STATUS on the very
   edge on which the bit first sets is not tested, only the same rule for
-  REJECTS.
+  REJECTS. Its draw has one survivor more than the base's, bit 10 of
+  LINES.PROCESSED stuck at 0, which only 1,024 processed lines could show
+  (runs/r13_release_1_2.rst, section 3).
 - The metal change's router laid 3 nets with unchanged pins again, on
   met1 to met4; the frozen check allows it.
 - The grade's routing margin is thinner than the base's: 9.5% of its
