@@ -666,4 +666,5 @@ Grade's whole sign-off with ``--record``               9bde793  10              
 Grade's whole sign-off                                 13646fd  10                            22 min
 ``.ci/run``                                            63537bc  8              25 min         8 min of it for the grade
 ``.ci/run``                                            e69b3af  8              22 min         42 steps
+``.ci/run``                                            6701795  8              26 min         61 steps
 =====================================================  =======  =============  =============  ==============================
