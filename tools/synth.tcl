@@ -12,6 +12,7 @@ set sdc        constraints/pac_func.sdc
 set parameters {}
 set resets     {}
 set threads    8
+set gate_bits  {}
 set sources    {}
 while {[llength $argv]} {
     set argv [lassign $argv word]
@@ -22,6 +23,7 @@ while {[llength $argv]} {
         -parameter { set argv [lassign $argv value]; lappend parameters $value }
         -reset     { set argv [lassign $argv value]; lappend resets $value }
         -threads   { set argv [lassign $argv threads] }
+        -clock_gating { set argv [lassign $argv gate_bits] }
         default    { lappend sources $word }
     }
 }
@@ -115,6 +117,13 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Inferred gates take every group of at least gate_bits flops that share a
+# load enable. Their test enable comes out tied low, and the layout's scan
+# stage moves it to scan_en.
+if {$gate_bits ne ""} {
+    set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_2 -min_bits $gate_bits
+}
+
 # The flow adds a scan mux in front of every flop after the floorplan, which
 # costs about 0.18 ns at ss_100C_1v60, so synthesis aims that much short.
 foreach clock [all_clocks] {
@@ -128,6 +137,9 @@ foreach clock [all_clocks] {
 synthesize -effort medium -seed 0 -stages $out/stages
 
 write_netlist -flat -paths $out/${top}_synth.v
+if {$gate_bits ne ""} {
+    write_hints $out/hints
+}
 
 report_results                   > $out/results.rpt
 report_cell_usage                > $out/cells_by_module.rpt

@@ -24,6 +24,7 @@ SYNTH_SCRIPT   := tools/synth.tcl
 # $(call synthesize,TOP,OUT,SDC,PARAMETERS,RESETS,FILES)
 synthesize = $(SYNTH) $(SYNTH_SCRIPT) -top $(1) -out $(2) -sdc $(3) \
              -threads $(SYNTH_THREADS) \
+             $(if $(CLOCK_GATE_BITS),-clock_gating $(CLOCK_GATE_BITS)) \
              $(foreach value,$(4),-parameter $(value)) \
              $(foreach value,$(5),-reset $(value)) \
              $(6)
