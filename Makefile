@@ -191,7 +191,8 @@ EQUIV_DIR        := $(BUILD)/equiv
 EQUIV_REF        := $(EQUIV_DIR)/reference/$(TOP)_ref.v
 EQUIV_LIBS       := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_KIT_LIB)
 EQUIV_HELD       := scan_en=0
-EQUIV_HINTS      := $(SYNTH_DIR)/stages
+# With inferred clock gates the hints also say which gate took which flops.
+EQUIV_HINTS      := $(SYNTH_DIR)/$(if $(CLOCK_GATE_BITS),hints,stages)
 EQUIV_SCAN_PORTS := scan_out
 
 ifneq ($(wildcard design.json),)

@@ -81,6 +81,54 @@ foreach inst [$block getInsts] {
     dict incr count [$twin getName]
 }
 
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Gates that synthesis infers come with their test enable tied low. Each is
+# moved to scan_en so that every gate passes the clock in shift, and a tie
+# cell left without loads is removed.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test [$inst findITerm SCE]
+    set tie  [$test getNet]
+    if {$tie eq $enable} {
+        continue
+    }
+    $test disconnect
+    $test connect $enable
+    incr gates
+    if {$tie eq "NULL" || $tie eq "" || [llength [$tie getITerms]] != 1} {
+        continue
+    }
+    set cell [[lindex [$tie getITerms] 0] getInst]
+    if {![string match sky130_fd_sc_hd__conb_* [[$cell getMaster] getName]]} {
+        continue
+    }
+    set loads 0
+    foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && $net ne "" && ![$iterm isSpecial]} {
+            incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        }
+    }
+    if {$loads == 0} {
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && $net ne "" && ![$iterm isSpecial]} {
+                odb::dbNet_destroy $net
+            }
+        }
+        odb::dbInst_destroy $cell
+    }
+}
+if {$gates} {
+    puts "scan: $gates inferred clock gates moved to scan_en"
+}
+
 connect_supplies
 
 dict for {master number} $count {
