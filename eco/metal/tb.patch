@@ -44,7 +44,7 @@
    // ------------------------------------------------------------------------
 --- /dev/null
 +++ b/tb/pac_tb_rejected.svh
-@@ -0,0 +1,385 @@
+@@ -0,0 +1,439 @@
 +// ==========================================================================
 +//  pac_tb_rejected.svh : STATUS.REJECTED checks of the metal revision
 +// ==========================================================================
@@ -182,7 +182,7 @@
 +  endtask
 +
 +  // ------------------------------------------------------------------------
-+  //  Clearing write on the counting edge, run regport
++  //  Trials on the counting edges, run regport
 +  // ------------------------------------------------------------------------
 +
 +  // Each trial starts from rst_n, so the zero line and its REJECTS
@@ -214,9 +214,9 @@
 +  endtask
 +
 +  // REJECTS is polled from the last beat. The result is the raise of the
-+  // first read of 63 in reg_clk cycles, and the clk cycles back to the
-+  // raise of the read before it.
-+  task automatic edge_calibrate(output int reached, output int span);
++  // first read of at least count in reg_clk cycles, and the clk cycles back
++  // to the raise of the read before it.
++  task automatic edge_calibrate(input logic [31:0] count, output int reached, output int span);
 +    logic [31:0] data;
 +    bit          ok;
 +    int          anchor, line, raise;
@@ -240,7 +240,7 @@
 +          port_complete(data, ok);
 +          if (!ok)
 +            break;
-+          if (data === 32'(PAIRS)) begin
++          if (!$isunknown(data) && data >= count) begin
 +            reached = raise;
 +            if (below_cycle >= 0)
 +              span = int'(raise_cycle - below_cycle);
@@ -252,16 +252,16 @@
 +    wait_corrections(0);
 +  endtask
 +
-+  // The value read is REJECTS, or STATUS after the line for a write.
-+  task automatic edge_trial(input int lag, input int raise, input logic write,
-+                            output logic [31:0] data);
++  // A read returns the register given, a write STATUS after the line.
++  task automatic edge_trial(input int lag, input int raise, input logic [7:0] addr,
++                            input logic write, output logic [31:0] data);
 +    bit ok;
 +    @(negedge reg_clk);
 +    fork
 +      zero_line_after_reset(lag);
 +      begin
 +        repeat (raise) @(negedge reg_clk);
-+        port_raise(write, write ? REG_STATUS : REG_REJECTS, STATUS_REJECTED);
++        port_raise(write, addr, STATUS_REJECTED);
 +        port_complete(data, ok);
 +      end
 +    join
@@ -273,20 +273,14 @@
 +  endtask
 +
 +  // A search over the lag finds the one at which a REJECTS read returns
-+  // less than 63 while a read one lag earlier returns 63. That read is
-+  // served on the clk edge of the last increment, and so is a write
-+  // raised the same way.
-+  task automatic regport_rejected_edge();
-+    logic [31:0] data, count_on, status_on, status_after;
-+    int          reached, span, low, high, middle, trials;
++  // less than count while a read one lag earlier returns at least count.
++  // That read is served on the clk edge on which REJECTS reaches count,
++  // and so is any access raised the same way.
++  task automatic edge_search(input logic [31:0] count, input int reached, input int span,
++                             output int lag_on, output logic [31:0] count_on, output int trials);
++    logic [31:0] data;
++    int          low, high, middle;
 +    bit          low_seen, high_seen;
-+
-+    make_zero_descriptor();
-+    edge_calibrate(reached, span);
-+    if (reached < 0 || span < 0) begin
-+      bench_fail("REJECTS polling after rst_n never saw the count rise to 63");
-+      return;
-+    end
 +
 +    low       = 0;
 +    high      = span + EDGE_MARGIN;
@@ -294,11 +288,12 @@
 +    high_seen = 1'b0;
 +    count_on  = 'x;
 +    trials    = 0;
++    lag_on    = -1;
 +    while (high - low > 1) begin
 +      middle = (low + high) / 2;
-+      edge_trial(middle, reached, 1'b0, data);
++      edge_trial(middle, reached, REG_REJECTS, 1'b0, data);
 +      trials++;
-+      if (data === 32'(PAIRS)) begin
++      if (!$isunknown(data) && data >= count) begin
 +        low      = middle;
 +        low_seen = 1'b1;
 +      end else begin
@@ -308,29 +303,49 @@
 +      end
 +    end
 +    if (!low_seen) begin
-+      edge_trial(low, reached, 1'b0, data);
++      edge_trial(low, reached, REG_REJECTS, 1'b0, data);
 +      trials++;
-+      low_seen = data === 32'(PAIRS);
++      low_seen = !$isunknown(data) && data >= count;
 +    end
 +    if (!high_seen) begin
-+      edge_trial(high, reached, 1'b0, data);
++      edge_trial(high, reached, REG_REJECTS, 1'b0, data);
 +      trials++;
-+      high_seen = data !== 32'(PAIRS);
++      high_seen = $isunknown(data) || data < count;
 +      count_on  = data;
 +    end
-+    if (!low_seen || !high_seen || $isunknown(count_on) || count_on >= 32'(PAIRS)) begin
-+      bench_fail($sformatf("the lag search over 0 to %0d did not find the last REJECTS increment",
-+                           span + EDGE_MARGIN));
++    if (!low_seen || !high_seen || $isunknown(count_on) || count_on >= count) begin
++      bench_fail($sformatf("the lag search over 0 to %0d did not find REJECTS reaching %0d",
++                           span + EDGE_MARGIN, count));
 +      return;
 +    end
++    lag_on = high;
++  endtask
++
++  // ------------------------------------------------------------------------
++  //  Clearing write on the last increment, run regport
++  // ------------------------------------------------------------------------
++
++  task automatic regport_rejected_edge();
++    logic [31:0] count_on, status_on, status_after;
++    int          reached, span, lag_on, trials;
++
++    make_zero_descriptor();
++    edge_calibrate(PAIRS, reached, span);
++    if (reached < 0 || span < 0) begin
++      bench_fail("REJECTS polling after rst_n never saw the count rise to 63");
++      return;
++    end
++    edge_search(PAIRS, reached, span, lag_on, count_on, trials);
++    if (lag_on < 0)
++      return;
 +
 +    // clearing writes on that edge and one edge later
-+    edge_trial(high, reached, 1'b1, status_on);
-+    edge_trial(low,  reached, 1'b1, status_after);
++    edge_trial(lag_on,     reached, REG_STATUS, 1'b1, status_on);
++    edge_trial(lag_on - 1, reached, REG_STATUS, 1'b1, status_after);
 +    $display("REJECTED edge: %0d reads over lags 0 to %0d, REJECTS read %0d at lag %0d and %0d at lag %0d",
-+             trials, span + EDGE_MARGIN, count_on, high, PAIRS, low);
++             trials, span + EDGE_MARGIN, count_on, lag_on, PAIRS, lag_on - 1);
 +    $display("REJECTED edge: clearing write at lag %0d left STATUS %h, at lag %0d STATUS %h",
-+             high, status_on, low, status_after);
++             lag_on, status_on, lag_on - 1, status_after);
 +    if (status_on !== STATUS_REJECTED)
 +      bench_fail($sformatf("clearing write on the edge of the last REJECTS increment left STATUS %h, expected %h",
 +                           status_on, STATUS_REJECTED));
@@ -339,12 +354,51 @@
 +                           status_after));
 +  endtask
 +
++  // ------------------------------------------------------------------------
++  //  Read on the first increment, run regport
++  // ------------------------------------------------------------------------
++
++  // REJECTED first sets on the edge of the first REJECTS increment after
++  // rst_n. A STATUS read served on that edge must return the bit as it was
++  // before the edge (Hearst-PAC Interface Specification, section 3.3).
++  task automatic regport_rejected_read_edge();
++    logic [31:0] count_on, status_on, status_after;
++    int          reached, span, lag_on, trials;
++
++    make_zero_descriptor();
++    edge_calibrate(32'h1, reached, span);
++    if (reached < 0 || span < 0) begin
++      bench_fail("REJECTS polling after rst_n never saw the count leave 0");
++      return;
++    end
++    edge_search(32'h1, reached, span, lag_on, count_on, trials);
++    if (lag_on < 0)
++      return;
++
++    // STATUS reads on that edge and one edge later
++    edge_trial(lag_on, reached, REG_STATUS, 1'b0, status_on);
++    port_check(REG_STATUS, STATUS_REJECTED, '1, "STATUS after a read on the first REJECTS increment");
++    edge_trial(lag_on - 1, reached, REG_STATUS, 1'b0, status_after);
++    $display("REJECTED read edge: %0d reads over lags 0 to %0d, REJECTS read %0d at lag %0d and more at lag %0d",
++             trials, span + EDGE_MARGIN, count_on, lag_on, lag_on - 1);
++    $display("REJECTED read edge: STATUS read %h at lag %0d and %h at lag %0d",
++             status_on, lag_on, status_after, lag_on - 1);
++    if (status_on !== 32'h0)
++      bench_fail($sformatf("STATUS read on the edge on which REJECTED first sets gave %h, expected 0",
++                           status_on));
++    if (status_after !== STATUS_REJECTED)
++      bench_fail($sformatf("STATUS read one edge after REJECTED first sets gave %h, expected %h",
++                           status_after, STATUS_REJECTED));
++  endtask
++
 +  task automatic regport_rejected();
 +    regport_rejected_set();
 +    give_up_check();
 +    regport_rejected_clear();
 +    give_up_check();
 +    regport_rejected_edge();
++    give_up_check();
++    regport_rejected_read_edge();
 +  endtask
 +
 +  // ------------------------------------------------------------------------
