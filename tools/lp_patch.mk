@@ -1,0 +1,12 @@
+# ============================================================================
+# lp_patch.mk : simulator calls of the pac_lp patch checks
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+# The grade's lockstep call with a compile cache, so that the runs of one
+# bench share one build.
+# $(call lp_sim,TOP,FILES,INCLUDE_DIRS,CACHE_DIR)
+lp_sim             = $(call lockstep_sim,$(1),$(2),$(3)) --cache $(4)
