@@ -92,6 +92,9 @@ ECO_MAKEFILE   ?= eco/eco.mk
 # The 125 MHz grade, built by these rules in a folder of its own.
 include grade/grade.mk
 
+# The low-power revision, built the same way in a folder of its own.
+include lp/lp.mk
+
 # Module proofs of the mutants that survive the bench.
 include mutants/proofs.mk
 
