@@ -108,7 +108,9 @@ foreach value $parameters {
 # model is read too. The library cell takes its place in the netlist.
 read_rtl {*}$options {*}$sources $kit/sky130_sram_macros/verilog/$sram.v
 
-# The constraints source the port budget procedures of the sign-off kit.
+# The constraints source the port budget procedures of the sign-off kit, and
+# may leave out lines that synthesis cannot use when ::synthesis is set.
+set ::synthesis 1
 read_sdc -read_dir /opt/signoff $sdc
 
 # An always enabled clock gate would be taken out without this.
