@@ -94,21 +94,27 @@ port_budget output $register_clock  5.0 "scan_out\[$register_chain\]"
 
 # The test inputs are held here, but synthesis takes every register behind a
 # gate whose test enable has no input delay as untimed and keeps its load
-# multiplexer, so both get the scan ports' budget.
-port_budget input  $core_clock      5.0 {scan_en test_mode}
+# multiplexer, so synthesis gives both the scan ports' budget.
+if {[info exists ::synthesis]} {
+    port_budget input $core_clock 5.0 {scan_en test_mode}
+}
 
 # ----------------------------------------------------------------------------
 # Resets and clock domain crossings
 # ----------------------------------------------------------------------------
 
 # Both resets assert asynchronously and are released through two-flop
-# synchronizers. The input delay anchors their paths to one period of their
-# own clock, without a hold check. The base's delay limit on these ports is
-# left out, because it also covers every path through the synchronizers'
-# clear arcs, and synthesis keeps the load-enable multiplexer of any register
-# on an excepted path instead of inferring its clock gate.
+# synchronizers. The input delay only anchors their paths, whose arrival is
+# bounded to one clk period without a hold check. The bound also covers every
+# path through the synchronizers' clear arcs, and synthesis keeps the load
+# multiplexer of any register on an excepted path instead of inferring its
+# clock gate, so synthesis (which sets ::synthesis) times them by the input
+# delay alone.
 set_input_delay {*}$core_clock     0.0 [get_ports rst_n]
 set_input_delay {*}$register_clock 0.0 [get_ports reg_rst_n]
+if {![info exists ::synthesis]} {
+    set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+}
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Every path between the clocks ends in a two-flop synchronizer or in a holding
