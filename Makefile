@@ -137,9 +137,10 @@ test-check-excerpts:
 	bash tests/check_excerpts/run.sh build/test_check_excerpts $(EXCERPTS)
 
 # Every revision: the base to GDS, the next stepping's ECO on it, the next
-# stepping with spares, the metal-only change on that, and the 125 MHz
-# grade. For each, the whole sign-off run first, then the project's own
-# checks of what it does not measure; then the hand-off views of all. Every
+# stepping with spares, the metal-only change on that, the 125 MHz grade and
+# the low-power revision. For each, the whole sign-off run first, then the
+# project's own checks of what it does not measure; then the hand-off views
+# of all but the low-power revision, whose views are written apart. Every
 # one runs, and the target fails if any of them failed. `make release` adds
 # the release bars of the sign-off command.
 PROJECT_CHECKS := check-floorplan layout-checks fourstate equiv gate-rules
@@ -163,7 +164,7 @@ signoff_revision = $(SIGNOFF) run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || f
                        $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
                    done
 
-signoff: synth layout eco eco-spares metal-eco grade-final
+signoff: synth layout eco eco-spares metal-eco grade-final lp-final
 	@failed=""; \
 	$(call signoff_revision,$(SIGNOFF_CONFIG),base,$(PROJECT_CHECKS)); \
 	$(call signoff_revision,$(ECO_CONFIG),eco,$(ECO_CHECKS)); \
@@ -171,9 +172,11 @@ signoff: synth layout eco eco-spares metal-eco grade-final
 	$(call signoff_revision,$(METAL_CONFIG),metal,$(METAL_CHECKS)); \
 	$(MAKE) --no-print-directory grade-signoff || failed="$$failed signoff:grade"; \
 	$(MAKE) --no-print-directory grade-checks || failed="$$failed grade-checks"; \
+	$(MAKE) --no-print-directory lp-signoff || failed="$$failed signoff:lp"; \
+	$(MAKE) --no-print-directory lp-checks || failed="$$failed lp-checks"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
-	echo "make signoff: the base, the ECO, the spares, the metal change and the 125 MHz grade pass"
+	echo "make signoff: the base, the ECO, the spares, the metal change, the 125 MHz grade and the low-power revision pass"
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
