@@ -79,6 +79,27 @@ pac_eco_spares,setup_slack_ns,0.606304
 pac_eco_spares,synth_cells,60022
 pac_eco_spares,timed_endpoints,62875
 pac_eco_spares,wire_length_um,3.88246e+06
+pac_lp,bench_idle_end_ns,156040
+pac_lp,bench_idle_start_ns,153040
+pac_lp,bench_lanes,5
+pac_lp,bench_latency_cycles,2705
+pac_lp,bench_line_interval_cycles,3476
+pac_lp,cell_area_um2,792608
+pac_lp,cell_power_mw,87.2024
+pac_lp,core_area_um2,4.5535e+06
+pac_lp,die_area_um2,4.64475e+06
+pac_lp,excepted_endpoints,1758
+pac_lp,exceptions,14
+pac_lp,hold_slack_ns,0.091873
+pac_lp,latency_over_correlation_cycles,285
+pac_lp,line_interval_over_correlation_cycles,1056
+pac_lp,max_delays_ns,50
+pac_lp,period_ns,10
+pac_lp,power_mw,148.231
+pac_lp,setup_slack_ns,0.494792
+pac_lp,synth_cells,56529
+pac_lp,timed_endpoints,55227
+pac_lp,wire_length_um,3.492e+06
 pac_metal_eco,bench_idle_end_ns,156040
 pac_metal_eco,bench_idle_start_ns,153040
 pac_metal_eco,bench_lanes,5

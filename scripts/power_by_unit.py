@@ -312,6 +312,9 @@ def breakdown(args, instances, sequential, clock, activity):
             fail(f"clock cell {name} lies on a loop of the clock tree")
         units, flops = collections.Counter(), collections.Counter()
         for load, _ in loads.get(output_net(name), []):
+            # antenna diodes on clock nets load no clock pin
+            if PHYSICAL.search(cells.get(load, "")):
+                continue
             if load in clock:
                 more, more_flops = sinks_of(load, trail + (name,))
                 units.update(more)
