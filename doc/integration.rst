@@ -27,12 +27,13 @@ outline, pins, power grid and logic, so sections 1 to 5 hold for both, and
 section 6 gives the views of each and what differs between them. A 125 MHz
 grade of the block, ``pac_125``, is a tape-out of its own with a slightly
 larger die; section 8 gives what differs for it. Release 1.1 holds all
-three.
+three. Release 1.2 adds the spares revision and the metal revision of
+section 6.1, and section 10 lists the releases.
 
 Figures here are planned values, except the power and drop of section 4.2,
 the grade's figures in section 8 and the figures of section 9, which are
-measured. Other measured figures are reported with the runs and in the
-README.
+measured. The measured figures of every revision in release 1.2 are given
+in section 9.4, and the figures of each run with the runs.
 
 1. Pins
 =======
@@ -601,7 +602,10 @@ sign-off's rules. On that extraction the base reads 4.045 ns and 0.432 ns
 (run 10), so the ECO adds 0.018 ns of insertion. The busy and idle figures
 are those of the idle-power check (section 4.2). The ECO's come from run 10,
 which reads its typical extraction by sign-off's rules, and on that
-extraction the base reads 119.4 mW and 3.49 mW. Static drop is computed with
+extraction the base reads 119.4 mW and 3.49 mW. Over the whole workload run,
+reset and idle tail included, the base's standard cells take 112.2 mW
+(run 10), which is the figure that the low-power revision ``pac_lp`` is
+held against. Static drop is computed with
 the feed points at the west and east end of every met5 strap
 (``signoff/pac.sources.toml`` and ``signoff/pac_125.sources.toml``). Power
 and drop rest on the SRAM's typical-only view and are estimates.
@@ -668,3 +672,332 @@ Grade's whole sign-off                                 13646fd  10              
 ``.ci/run``                                            e69b3af  8              22 min         42 steps
 ``.ci/run``                                            6701795  8              26 min         61 steps
 =====================================================  =======  =============  =============  ==============================
+
+9.4 Targets of release 1.2
+--------------------------
+
+The targets of each revision and the figures measured against them are
+listed in this section. Every figure comes from the release run of release
+1.2 at commit c687cde (runs/r13_release_1_2.rst) unless the Run column names
+another run. Figures that rest on the SRAM's typical-only view (power, drop,
+timing of paths at the SRAMs) are estimates. The verdicts of the five
+sign-off runs are given in section 10.2.
+
+The base is the current stepping's revision, signed off by
+``signoff/pac.toml`` with 30 checks. Its targets and figures are listed
+below.
+
+================================================  =====================================  ======================================  =======================================
+Target                                            Limit                                  Measured                                Run
+================================================  =====================================  ======================================  =======================================
+Setup slack, both modes, all corners              >= 0                                   +0.602 ns (ss_100C_1v60)                release 1.2
+Hold slack, both modes, all corners               >= 0                                   +0.072 ns (ff_n40C_1v95)                release 1.2
+Maximum transition, worst cell pin, data / clock  1.5 ns                                 1.299 / 0.225 ns, both at ss_100C_1v60  release 1.2, ``make transition-survey``
+Clock insertion and skew, every sink of clk, ss   <= 4.5 ns, <= 0.6 ns                   3.910 ns, 0.435 ns                      release 1.2, clock-tree check
+Line interval beyond 12,100/L                     <= 1,475 cycles                        1,056                                   release 1.2
+Latency beyond 12,100/L                           <= 375 cycles                          285                                     release 1.2
+Hold-buffer area                                  < 2%                                   0.395%                                  release 1.2
+Static drop per rail (estimate)                   <= 3%                                  0.28% (5.1 mV)                          release 1.2
+Power, full load, tt (estimate)                                                          177.0 mW                                release 1.2
+Idle over busy standard-cell power                <= 15%                                 2.9%                                    release 1.2, idle-power check
+Utilization, routed (plan's definition)           55% +/- 1                              54.4%                                   release 1.2
+Region density                                    <= 65%                                 61.0% at most                           release 1.2
+Die area                                          4.72 to 4.81 mm2                       4.764 mm2 (1,785.26 x 2,668.32 um)      release 1.2
+Router DRC, antennas, DRC deck, LVS               clean                                  clean                                   release 1.2
+Bench on RTL, gate-level simulation               pass                                   11 runs, 22 of 22                       release 1.2
+Coverage                                          90%                                    pass                                    release 1.2
+Mutants, all modules / control                    85%, 70%                               28 of 30, 18 of 20                      release 1.2
+Equivalence to RTL                                proved                                 synthesized and routed                  release 1.2
+Scan shift through every chain                    pass                                   14 chains, 15,460 flops                 release 1.2
+Cells as placed                                   ceiling 140,000, planned about 70,000  71,191                                  release 1.2
+================================================  =====================================  ======================================  =======================================
+
+The ECO is the next stepping's revision, signed off by
+``signoff/pac_eco.toml`` with 31 checks. Its targets and figures are listed
+below.
+
+==================================================  ====================  ======================================  =======================================
+Target                                              Limit                 Measured                                Run
+==================================================  ====================  ======================================  =======================================
+Setup slack, both modes, all corners                >= 0                  +0.606 ns                               release 1.2
+Hold slack with 0.06 ns uncertainty                 >= 0                  +0.049 ns (ff_n40C_1v95)                release 1.2
+Maximum transition, worst cell pin, data / clock    1.0 ns                0.949 / 0.251 ns, both at ss_100C_1v60  release 1.2, ``make transition-survey``
+Clock insertion and skew, every sink of clk, ss     <= 4.5 ns, <= 0.6 ns  4.063 ns, 0.447 ns                      release 1.2, clock-tree check
+Clock-tree slew at every pin of the tree            <= 1.0 ns             0.251 ns (ss)                           release 1.2
+Changed standard-cell instances                     <= 4%                 126 of 70,955 (0.178%)                  release 1.2
+Hold-buffer area                                    < 2%                  0.395%                                  release 1.2
+Ports, pins, outline, logic, clock tree, placement  unchanged             unchanged, 126 cells added              release 1.2
+Static drop per rail (estimate)                     <= 3%                 0.28% (5.1 mV)                          release 1.2
+Power, full load, tt (estimate)                                           177.0 mW                                release 1.2
+Idle over busy standard-cell power                  <= 15%                2.9%                                    run 10 at 01b9556
+Equivalence of the ECO netlist to the RTL           proved                proved                                  release 1.2
+==================================================  ====================  ======================================  =======================================
+
+The spares revision is the ECO's layout with 48 groups of 14 spare cells in
+its free sites, inputs tied and outputs open (Hearst-PAC Design Plan,
+section 8.2). The places of the groups are drawn in
+runs/pac_eco_spares_groups.png. It is the next stepping's tape-out database
+and is signed off by ``signoff/pac_eco_spares.toml`` with 31 checks. Its
+targets and figures are listed below.
+
+=================================================  =====================  ======================================  =======================================
+Target                                             Limit                  Measured                                Run
+=================================================  =====================  ======================================  =======================================
+Setup / hold slack, hold with 0.06 ns uncertainty  >= 0                   +0.606 ns (ss) / +0.050 ns (ff)         release 1.2
+Maximum transition, worst cell pin, data / clock   1.0 ns                 0.949 / 0.251 ns, both at ss_100C_1v60  release 1.2, ``make transition-survey``
+Clock insertion and skew, every sink of clk, ss    <= 4.5 ns, <= 0.6 ns   4.064 ns, 0.444 ns                      release 1.2, clock-tree check
+Spares                                             about 1% of instances  48 groups, 672 cells, 6,486 um2         release 1.2, spares check
+ECO cells and spares against the base              <= 4%                  798 of 70,955 (1.125%)                  release 1.2
+Frozen against the ECO but for ``spare_*``         unchanged              unchanged                               release 1.2
+Hold-buffer area                                   < 2%                   0.392%                                  release 1.2
+Static drop per rail (estimate)                    <= 3%                  0.28%                                   release 1.2
+Power, full load, tt (estimate)                                           177.0 mW                                release 1.2
+=================================================  =====================  ======================================  =======================================
+
+The metal revision adds STATUS bit 4 REJECTED and reads ID version 0x02
+(Hearst-PAC Interface Specification, section 3.3). It is made from spares on
+the routed spares database in mcon and met1 to met4 only (Hearst-PAC Design
+Plan, section 8.3), and is signed off by ``signoff/pac_metal_eco.toml`` with
+31 checks. Its targets and figures are listed below.
+
+=================================================  ====================  ======================================  =======================================
+Target                                             Limit                 Measured                                Run
+=================================================  ====================  ======================================  =======================================
+Setup / hold slack, hold with 0.06 ns uncertainty  >= 0                  +0.606 ns (ss) / +0.050 ns (ff)         release 1.2
+Maximum transition, worst cell pin, data / clock   1.0 ns                0.949 / 0.251 ns, both at ss_100C_1v60  release 1.2, ``make transition-survey``
+Clock insertion and skew with the new sink, ss     <= 4.5 ns, <= 0.6 ns  4.064 ns, 0.444 ns                      release 1.2, clock-tree check
+Spares used, nets changed, wire added                                    11, 26, 1,157.6 um                      release 1.2, change check
+Cells, fill, met5 and via4                         unchanged             unchanged                               release 1.2
+Scan shift through every chain                     pass                  14 chains, 15,461 flops                 release 1.2
+Bench, coverage, mutants on the patched RTL        pass, 90%, 85% / 70%  11 runs, pass, 27 of 30 / 18 of 20      release 1.2
+Equivalence to the patched RTL                     proved                resynthesized and changed netlists      release 1.2
+=================================================  ====================  ======================================  =======================================
+
+The grade runs the same RTL with ``clk`` at 8.0 ns and the next stepping's
+guard band, in an outline of its own (runs/r11_grade_closure.rst). It is
+signed off by ``signoff/pac_125.toml`` with 31 checks. Its targets and
+figures are listed below.
+
+================================================  ==============================================  ======================================  =======================================
+Target                                            Limit                                           Measured                                Run
+================================================  ==============================================  ======================================  =======================================
+Setup slack, both modes, all corners              >= 0                                            +0.252 ns (ss_100C_1v60)                release 1.2
+Hold slack with 0.06 ns uncertainty               >= 0                                            +0.062 ns (ff_n40C_1v95)                release 1.2
+Maximum transition, worst cell pin, data / clock  1.0 ns                                          0.850 / 0.249 ns, both at ss_100C_1v60  release 1.2, ``make transition-survey``
+Clock insertion and skew, every sink of clk, ss   <= 4.5 ns, <= 0.6 ns                            3.807 ns, 0.342 ns                      release 1.2, clock-tree check
+Clock-tree slew, ss / tt / ff                     <= 1.0 ns                                       0.249 / 0.145 / 0.100 ns                release 1.2, clock-tree check
+Line interval and latency beyond 12,100/L         <= 1,475, <= 375 cycles                         1,056 and 285                           release 1.2
+Hold-buffer area                                  < 2%                                            0.369%                                  release 1.2
+Static drop per rail (estimate)                   <= 3%                                           0.34% (6.09 mV)                         release 1.2
+Power, full load, tt (estimate)                                                                   223.4 mW                                release 1.2
+Idle over busy standard-cell power                <= 15%                                          2.7%                                    release 1.2, idle-power check
+Utilization, routed (plan's definition)           55% +/- 1                                       55.3%                                   release 1.2
+Region density                                    <= 65%                                          62.9% at most                           release 1.2
+Die area                                          4.76 to 4.82 mm2                                4.780 mm2 (1,787.56 x 2,673.76 um)      release 1.2
+Pin edges and order                               the base's                                      the base's                              release 1.2
+Router DRC, antennas, DRC deck, LVS               clean                                           clean                                   release 1.2
+Mutants, all modules / control                    85%, 70%                                        28 of 30, 18 of 20                      release 1.2
+Equivalence to RTL                                proved                                          synthesized and final                   release 1.2
+Scan shift, four-state simulation, gate rules     pass                                            pass                                    release 1.2
+Cells, synthesized / as placed                    ceiling 140,000, planned about 59,000 / 70,000  61,277 / 75,565                         release 1.2
+================================================  ==============================================  ======================================  =======================================
+
+9.5 Worst transitions
+---------------------
+
+The worst transitions of section 9.4 are those of the cells' pins, read by
+``make transition-survey`` with sign-off's extraction rules. The SRAM
+address and mask pins are not cells' pins and are reported apart. The
+SRAM's typical-only view limits them to 0.04 ns, and sign-off holds them to
+the constraints' limit instead (section 5). Sign-off's electrical check
+reports up to 0.816 ns on them in every revision but the grade, where they
+see 0.484 ns.
+
+10. Releases
+============
+
+10.1 Releases and their revisions
+---------------------------------
+
+Each release is one commit, from which ``make release`` rebuilds and
+signs off the revisions listed below.
+
+=======  =======  =============================================================================
+Release  Commit   Revisions
+=======  =======  =============================================================================
+1.2      c687cde  base, ECO, ECO with spares (next stepping's tape-out database), metal change,
+                  125 MHz grade
+1.1      e69b3af  base, ECO, 125 MHz grade
+1.0      01b9556  base, ECO
+=======  =======  =============================================================================
+
+10.2 Release 1.2
+----------------
+
+``make release`` was run once from a clean clone of commit c687cde beside
+the project's checkout, so that the lock check compared the locked files,
+with an empty HOME and the default of 10 jobs. It rebuilt the five
+revisions, ran the whole sign-off of each with the release bars and the
+project's checks of each, and wrote and read back the hand-off views of all
+five (section 6.7). It ended with every part passing in 132 minutes. The
+base, the ECO and the grade build byte-identical to release 1.1
+(runs/r13_release_1_2.rst, section 5). Excerpts of the reports are in
+runs/signoff/release12_*_excerpt.txt. The verdicts are listed below.
+
+===============  ===============================  ============  ================================
+Revision         Sign-off configuration           Verdict       Checks
+===============  ===============================  ============  ================================
+Base             ``signoff/pac.toml``             SIGNOFF PASS  30
+ECO              ``signoff/pac_eco.toml``         SIGNOFF PASS  31, frozen included
+ECO with spares  ``signoff/pac_eco_spares.toml``  SIGNOFF PASS  31, frozen included
+Metal change     ``signoff/pac_metal_eco.toml``   SIGNOFF PASS  31, frozen included
+125 MHz grade    ``signoff/pac_125.toml``         SIGNOFF PASS  31, frozen and die goal included
+===============  ===============================  ============  ================================
+
+11. Building
+============
+
+The block is built and signed off by make from a clean checkout, with the
+sign-off command ``signoff`` (1.6 or later) on the path and the sky130A PDK
+under ``$PDK_ROOT``. The targets are listed below.
+
+===============================  ===============================================================
+Command                          What it does
+===============================  ===============================================================
+``make test``                    the sign-off command's lock, design and bench checks on the RTL
+``make synth``, ``make layout``  netlist and routed base with its GDS under ``build/pac``
+``make eco``                     the next stepping's ECO on the routed base
+``make eco-spares``              the ECO with spare cells, the next stepping's tape-out database
+``make metal-eco``               the metal-only change on it, and the patched RTL resynthesized
+``make metal-eco-test``          the revision's bench on its patched RTL
+``make grade-final``             the 125 MHz grade, routed and closed, under ``build/pac_125``
+``make lp-final``                the low-power revision, routed and closed, under ``build/pac_lp``
+``make lp-checks``               the low-power revision's project checks
+``make lp-patch-checks``         its lockstep runs, module proofs, gate rules and assertions
+``make lp-power-breakdown``      its power by unit and group against the base's
+``make views``                   the hand-off views of all five, written and read back
+``make transition-survey``       the worst transition of the cells' pins in each revision
+``make signoff``                 all six rebuilt, their whole sign-off runs and project checks
+``make release``                 the same with the release bars
+``make sched-bench``             the scheduler's own bench, which kills mutant 22
+``make mutant-proofs``           module proofs of the surviving mutants 22 and 95
+``.ci/run``                      continuous integration, every revision through routing
+===============================  ===============================================================
+
+``make grade-TARGET`` runs any target of the base for the grade, and
+``make lp-TARGET`` for the low-power revision. The whole
+sign-off runs take ``SIGNOFF_CORES`` jobs, 10 by default (for example
+``make signoff SIGNOFF_CORES=4``). The RTL is frozen at commit 070b657.
+
+12. Open items
+==============
+
+Every revision of release 1.2 is signed off, and nothing stands in
+``signoff/pending`` or ``tb/pending``. The points below remain open.
+
+- Power, static drop and the timing of paths into and out of the SRAMs
+  rest on the SRAM's typical-only view and are estimates.
+- Mutant 22 survives the sign-off mutant check, which counts only the
+  block's bench. Runs find no effect of it at the block's ports, and a
+  bench of the scheduler alone kills it (``make test-sched-bench``,
+  runs/r04_mutants.rst, section 5). ``make mutant-proofs`` still fails on
+  it, because the scheduler is not equivalent at its own ports. Neither CI
+  nor ``make release`` runs these proofs.
+- The metal revision's bench tests REJECTED from the specification, a
+  read of STATUS on the edge on which the bit first sets included, and
+  fails on seven wrong copies of the register file, but no drawn mutant of
+  the sign-off check falls in the new logic. Its draw has one survivor more
+  than the base's, bit 10 of LINES.PROCESSED stuck at 0, which only 1,024
+  processed lines could show (runs/r13_release_1_2.rst, section 3).
+- The metal change's router laid 3 nets with unchanged pins again, on
+  met1 to met4, which the frozen check allows.
+- The grade's routing margin is thinner than the base's. 9.5% of its
+  gcells lie above what the router expects detailed routing to fill,
+  against 5.5%, although neither global route ends with an overflowed edge
+  (runs/r11_grade_closure.rst, section 4).
+- The grade's closing rounds read some nets up to 15% faster than
+  sign-off, which their 0.85 ns threshold allows for.
+- The lockstep run of the grade's patch checks misses a one-cycle lag of
+  REJECTS. Only the module proof catches it.
+- At five lanes the latency depends on the history since reset (2,703 to
+  2,706 cycles), as the Hearst-PAC Interface Specification, section 2.7,
+  states.
+- The low-power revision is signed off but in no release yet, and its
+  hand-off views were not written. Its die is not yet a locked goal.
+- Its utilization is 54.2%, 0.8 point from the lower bound, because the
+  floorplan script places no macro rows for the cores where 55% falls
+  (runs/r14_low_power.rst, section 2).
+- Its lane and picker pair gives no answer in the module proof, and its
+  top level is not equivalent to the base's at its own ports by design,
+  so the lockstep runs stand for both.
+- Three mutants survive its locked testbench: 21, 95 and 106
+  (runs/r14_low_power.rst, section 6).
+
+13. Low-power revision
+======================
+
+13.1 What stays and what changes
+--------------------------------
+
+The low-power revision ``pac_lp`` has the base's function, cycle timing at
+every port, ports, pin edges and pin order, clocks, port delays, scan
+chains and resets, so sections 1 to 3 and 5 hold for it. It carries the
+next stepping's guard band, and its outline, cells and wires are its own.
+The figures below come from its whole sign-off run at commit 7616d20 and
+``make lp-checks`` on the same layout (runs/r14_low_power.rst).
+
+===============================  =========================  ============================================
+Item                             Base                       pac_lp
+===============================  =========================  ============================================
+Hold uncertainty                 0.04 ns                    0.06 ns
+Maximum transition, every net    1.5 ns                     1.0 ns, clock nets included
+Die                              1,785.26 x 2,668.32 um     1,762.26 x 2,635.68 um (4.645 mm2)
+Pin edges and order              section 1                  the base's, from the base's pin table
+Flops                            15,460                     13,345
+Clock gates                      11 instantiated            12 instantiated, 259 inferred
+Logic                            the RTL's                  the patched RTL, proved equal to its netlists
+===============================  =========================  ============================================
+
+The lanes keep a resolved running sum in place of a carry-save pair, and
+the capture, aperture, update and table-bank gates open only on their own
+work (Hearst-PAC Design Plan, section 9). Every inferred gate's test enable
+is on ``scan_en``, so every gate passes the clock in shift.
+
+13.2 Clocks and budgets
+-----------------------
+
+The outside delays are the base's, and the port budgets count from the mean
+clock arrival at the block's registers: 3.722 ns at ss_100C_1v60, 2.053 ns
+at tt_025C_1v80 and 1.376 ns at ff_n40C_1v95 for ``clk``. The project's
+clock-tree check over every sink of ``clk`` measures 3.904 ns of insertion
+and 0.391 ns of skew at ss_100C_1v60, and sign-off reads at most 98.6 ps at
+the register clock pins at tt_025C_1v80.
+
+13.3 Power
+----------
+
+The revision's power was read by sign-off at tt_025C_1v80 in ``func`` over
+the workload run from 0 to ``idle_end_ns``. The SRAM figures rest on the
+SRAM's typical-only view and are estimates.
+
+============================================  ==========  ==========
+Figure                                        Base        pac_lp
+============================================  ==========  ==========
+Block                                         177.2 mW    148.2 mW
+Standard cells (goal at most 95 mW)           112.5 mW    87.2 mW
+SRAMs (estimate)                              64.8 mW     61.0 mW
+Standard cells, busy window                   120.9 mW    91.8 mW
+Standard cells, idle with the clock running   3.509 mW    2.341 mW
+============================================  ==========  ==========
+
+The static drop at the strap ends, fed at the points of
+``signoff/pac_lp.sources.toml``, is 0.29% on ``VDD`` and 0.26% on ``VSS``.
+
+13.4 Sign-off
+-------------
+
+The configuration is ``signoff/pac_lp.toml``. It includes the locked
+targets in ``signoff/pac_lp.limits.toml`` and the feed points in
+``signoff/pac_lp.sources.toml``, and compares the revision's ports and pin
+order with the base's routed DEF. ``make signoff`` builds the revision and
+runs its whole sign-off and its project checks after the grade's.
