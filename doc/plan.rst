@@ -997,3 +997,202 @@ The changed netlist is proved equivalent to the patched RTL, and so is the
 patched RTL's own synthesis, which sign-off takes as its reference. The
 revision's RTL, model and testbench are the released ones with the patches
 of ``eco/metal/`` applied to copies.
+
+9. Low-power revision
+=====================
+
+The low-power revision ``pac_lp`` keeps the base's function, cycle timing at
+every port, clocks, port delays, pin edges and pin order. Its standard-cell
+power on the base's workload must be at most 95 mW, 15% below the base's
+112.2 mW, read at tt_025C_1v80 in mode ``func`` from 0 to the testbench's
+``idle_end_ns``. The figures of this section are the plan's estimates.
+Measured figures of the revision are kept with its runs.
+
+9.1 Power of the base by unit
+-----------------------------
+
+The breakdown below is made by ``scripts/power_by_unit.py`` (``make
+power-breakdown``) from the sign-off run of the base layout of release 1.2,
+commit c687cde. It reads that run's instance power table, activity file and
+routed netlist, averaged over the whole workload run (0 to 156.33 us). Each
+flop and logic cell is placed in its unit by name. A clock buffer, inverter
+or gate is shared among the units below it in proportion to the clock sinks
+that it drives, so the trunk is spread over every unit. A layout buffer is
+placed in the unit of the cell that drives its net, and the ``layout
+buffers`` row holds only those on nets from the block's input ports. The
+gate duty is the share of ``clk`` cycles in which the unit's gated clock
+toggles. Power is in mW.
+
+================  ======  =========  =====  =====  =====  =======  ======
+Unit              Flops   Gate duty  Tree   Flops  Logic  Buffers  Total
+================  ======  =========  =====  =====  =====  =======  ======
+Capture           236     0.768      1.00   0.91   0.00   0.29     2.21
+Scheduler         482     0.925      1.17   1.96   0.38   0.09     3.60
+Crossbar          1,157   0.925      3.79   5.44   1.26   4.14     14.63
+Window banks      0       0.925      0.69   0.00   0.00   0.19     0.88
+Lane 0            1,743   0.642      2.58   6.01   3.40   0.37     12.36
+Lane 1            1,743   0.642      2.53   6.00   3.38   0.38     12.29
+Lane 2            1,743   0.631      2.71   5.97   3.34   0.77     12.80
+Lane 3            1,743   0.631      2.85   6.12   3.57   1.07     13.60
+Lane 4            1,743   0.631      2.74   6.00   3.66   1.45     13.85
+Picker 0          420     0.642      0.63   1.28   0.13   0.12     2.16
+Picker 1          420     0.642      0.65   1.27   0.11   0.06     2.09
+Picker 2          420     0.631      0.79   1.26   0.13   0.32     2.50
+Picker 3          420     0.631      0.66   1.27   0.13   0.23     2.28
+Picker 4          420     0.631      0.64   1.26   0.14   0.25     2.28
+Aperture          1,496   0.692      2.47   4.24   0.14   0.07     6.92
+Update            852     0.727      1.77   2.50   0.01   0.01     4.29
+Table banks       0       0.727      0.14   0.00   0.00   0.00     0.14
+Register file     161     1.000      0.49   0.73   0.00   0.00     1.21
+Register port     81      0.287      0.07   0.10   0.00   0.00     0.17
+Control           174     1.000      0.53   0.72   0.00   0.00     1.25
+Top level         6       0.500      0.01   0.01   0.16   0.23     0.42
+Layout buffers    0       n/a        0.00   0.00   0.00   0.30     0.30
+Total             15,460             28.90  53.04  19.96  10.34    112.25
+================  ======  =========  =====  =====  =====  =======  ======
+
+The window and table banks hold no flops, and their duty is that of their
+gate. The register port's flops run on ``reg_clk`` (a quarter of the ``clk``
+rate), apart from its synchronizers. The group totals are those of the
+timer's breakdown of the same run (clock tree 28.90 mW, flops 53.04 mW,
+logic 30.31 mW with 10.34 mW in 7,810 layout buffers), and the block's
+standard cells take 112.2 mW.
+
+The goal is read over a shorter window than this run, from 0 to the
+testbench's ``idle_end_ns`` of 156,040 ns. The last 0.29 us of the whole run
+lie in the final reset, so the window's average is higher. Sign-off's power
+check run on the same layout over that window gives 112.45 mW of standard
+cells (clock tree 28.95 mW, flops 53.13 mW, logic 30.36 mW), 0.20 mW above
+the whole run, and no unit changes by more than 0.03 mW. The goal of 95 mW
+is therefore 15.5% below the base over its own window.
+
+Each of the eleven gated clocks is listed below with the flops that it
+clocks and the tree below it, the gate included. The trunk is the ungated
+part of both clock trees, with the 424 flops on ``clk`` and ``reg_clk``
+directly.
+
+=================  ======  ======  =========
+Gated clock        Flops   Duty    Tree (mW)
+=================  ======  ======  =========
+``gclk_capture``   235     0.767   0.96
+``gclk_xbar``      1,638   0.925   4.89
+``gclk_wbank``     0       0.925   0.68
+``gclk_lane[0]``   2,163   0.642   3.10
+``gclk_lane[1]``   2,163   0.642   3.09
+``gclk_lane[2]``   2,163   0.631   3.43
+``gclk_lane[3]``   2,163   0.631   3.40
+``gclk_lane[4]``   2,163   0.631   3.27
+``gclk_aperture``  1,496   0.692   2.33
+``gclk_update``    852     0.727   1.72
+``gclk_tbank``     0       0.727   0.10
+Trunk              424     1.000   1.93
+=================  ======  ======  =========
+
+The lanes and pickers (10,815 flops) take 76.2 mW, 68% of the standard
+cells. A clocked flop cycle costs 50.1 fJ in the flop on average and 54.3 fJ
+in the lanes, where the data pins and outputs switch most. The tree below a
+lane gate costs about 24 fJ for each clocked flop cycle, and below the
+aperture and update gates 22 to 28 fJ.
+
+9.2 Parts and estimates
+-----------------------
+
+A gated-off cycle of a flop that holds its value saves its clock pin (about
+40 fJ) and its share of the tree below the gate that stops, because D and Q
+do not switch in a hold cycle anyway. A removed flop saves its whole cost.
+The three parts are listed below with the flops and duty that each acts on,
+taken from section 9.1.
+
+==========================  ===============================================  ==============================================  ========
+Part                        Acts on                                          Derivation                                      Estimate
+==========================  ===============================================  ==============================================  ========
+Resolved lane sums          2,115 flops: 410 a lane (384 sum bits, the       2,115 x 0.636 x 100 MHz x (54 + 24) fJ =        7.5 mW
+                            shared start flag and ``acc_carry``) and 13 a    10.5 mW, less about 3 mW for the 80
+                            picker, at the lanes' duty of 0.636              carry-propagate adders
+Narrowed unit enables       capture (236 flops, 11,996 to 4,150 gated        about 1,430 clocked flops a cycle stopped,      9 mW
+                            edges of the workload's 15,633 cycles),          at 40 + 25 fJ
+                            aperture (1,496, 10,824 to 3,028) and update
+                            (852, 11,361 to 947)
+Inferred register gating    groups of eight or more flops with one load      about 1,000 clocked flops a cycle stopped,      4 mW
+                            enable in the pickers, aperture, update,         at 40 fJ and about 10 fJ of leaf tree, less
+                            crossbar and scheduler                           the gates' own clock pins
+Sum                                                                                                                          20.5 mW
+==========================  ===============================================  ==============================================  ========
+
+The first plan resolved each lag's product as well, which removes 45 of its
+90 flops (3,600 in all, about 13 mW). The resolved product needs a 20-bit
+carry-propagate add behind the Booth tree in the product stage, and the
+synthesis estimate of that stage missed ss_100C_1v60 by 3.07 ns, against
+1.6 ns for the base's worst path. The product pair therefore stays
+carry-save and is added into the resolved sum in the accumulate stage, and
+each lag gets a start flag of its own in place of the lane's ``first_b``,
+which loaded 400 sum bits. The gated edges of the unit enables are counted
+by the locked testbench's workload run on the patched RTL.
+
+Capture's enable covers capture through its drain, the aperture's its
+offered estimates and its own passes, and the update stage's the table
+accesses and every correction beat that is offered or held. The table
+banks open on a select alone, and the aperture's grant, which rotates on
+every edge of its clock, keeps the base's aperture enable on a gate of its
+own. Each inferred gate is a ``sky130_fd_sc_hd__sdlclkp`` with its test
+enable on ``scan_en``. The tree keeps the base's build target, and the
+layout buffers are already repaired to 1.0 ns, so no saving is planned from
+either. The sum gives about 92 mW against the goal of 95 mW, a margin of
+about 3 mW.
+
+9.3 Enable paths
+----------------
+
+A gate's enable is launched by flops at the leaves and ends at a gate that
+sees the clock earlier by its lead. Its budget at ss_100C_1v60 is 10 ns less
+0.3 ns of uncertainty, 0.4 ns of derate, 0.6 ns of clock-to-output, 0.2 ns of
+gate setup and the lead.
+
+=========================================  ============  ==========
+Path                                       Lead          Budget
+=========================================  ============  ==========
+Unit gate under the trunk                  about 2.4 ns  about 6.1 ns
+Inferred gate 0.5 ns above its flops       0.5 ns        about 8.0 ns
+Resolved accumulate stage, flop to flop    none          8.3 ns
+=========================================  ============  ==========
+
+A unit gate leads by the 3.9 ns of insertion less the 1.5 ns of trunk. Hold
+at a gate is easier by the same lead. The resolved sums add a carry-save
+level and a 25-bit carry-propagate add to the accumulate stage, about 3.5 ns
+at ss_100C_1v60, within the 8.3 ns of section 5.
+
+9.4 Outline
+-----------
+
+The revision's die is sized again from its own routed cells at 55% on a 3:2
+upright core, by the base's floorplan script and the definition of
+section 4.1. About 2,100 fewer flops take roughly a twentieth off the
+routed cells, and the inferred gates and their tree add some back. The
+macro rows keep their heights and the macros their halos, so the channels
+and the west strip take the whole reduction. The planned figures
+are derived below, with the base's die margins.
+
+======================  ==========================================  ======================
+Item                    Arithmetic                                  Result
+======================  ==========================================  ======================
+Die                     planned                                     about 1,745 x 2,618 um
+Die area                                                            about 4.57 mm2
+Core                    die - 2 x 10.12 um by die - 2 x 10.88 um    1,724.8 x 2,596.2 um
+Core area                                                           4.478 mm2
+Macros with halos       as section 4.1                              3.047 mm2
+Cell region             4.478 - 3.047 mm2                           1.431 mm2
+Routed cells at 55%     0.55 x 1.431 mm2                            0.787 mm2
+West strip              1,724.8 - 2 x 683.1 - 40.02 um              318.5 um
+Channel                 (2,596.2 - 20 - 5 x 416.54 - 2 x 20) / 3    151.2 um
+======================  ==========================================  ======================
+
+The west strip is about 40 um narrower than the base's 358.8 um and each
+channel about 17 um narrower than its 168.0 um. The trial placement must
+show local density under 65% in every region, which the lanes and the bank
+port registers in the channels need most. The first tree is judged at
+placement against 4.0 ns of insertion and 0.5 ns of skew, before routing.
+
+The floorplan script finds no macro rows clear of the met5 straps for core
+heights from 2,592 to 2,611 um, which is where 55% falls for the revision's
+netlist. The next core that places them is 2,613.9 um high, and the
+revision routes at 54.1% there (run 14).
