@@ -389,6 +389,24 @@ L3 and L4 are serious, because each stopped the layout.
      - Each revision's table gives the worst transition, its pin and its
        corner, from the release run.
      - README
+   * - L16
+     - The README had grown to 13,600 characters with a targets table for
+       each of five revisions.
+     - minor
+     - The README opens with the design and one picture, and gives one
+       targets table with a column for each revision. The tables of each
+       revision, the release list, the run times and the open items in
+       full moved to the Integration Notes, sections 9.4 to 12.
+     - README
+   * - L17
+     - The metal revision's bench did not read STATUS on the edge on which
+       REJECTED first sets, which the specification's read rule covers.
+     - minor
+     - The bench finds that edge by a search over the reset lag and
+       expects the old value there and the new one an edge later. A wrong
+       register file that returns the new value on that edge fails only
+       this case.
+     - ``make test-metal-rejected`` (CI), seven wrong copies
 
 5. Findings on the 125 MHz grade
 ================================
@@ -532,7 +550,109 @@ leave the next stepping's database in no release.
      - hold in shift at ff_n40C_1v95 in the sign-off run of
        ``pac_metal_eco``, and ``make metal-scan-shift-sim``
 
-7. Checked without fault
+7. Findings on the low-power revision
+=====================================
+
+The plan of the low-power revision (Hearst-PAC Design Plan, sections 9 and
+14) and its locked limits were read against the base's power breakdown, the
+sign-off command's clock-pin slew and power items, the floorplan script and
+the RTL of the units whose gates were to be narrowed. P1 to P6 are serious,
+because each would let the revision miss its goal, its outline or the
+base's behaviour unseen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A tree built to 0.7 ns fails sign-off's clock-pin slew of 150 ps at
+       tt. A tree built to 0.45 ns gave 207 ps at 4,393 pins, where the
+       base's, built to 0.2 ns, gives 97.5 ps.
+     - serious
+     - The tree keeps the base's build target, and no saving is planned
+       from it.
+     - sign-off's clock items and ``make lp-check-clock-tree`` (CI), run 14
+   * - P2
+     - The planned parts did not reach the goal. A gated-off hold cycle
+       saves the clock pin and the tree below the gate, not a whole flop
+       cycle, so the two gating parts give at most 14.8 mW.
+     - serious
+     - The savings were recomputed for each stopped and each removed flop
+       from the base's breakdown by unit, the resolved lane sums were added,
+       and the goal was set at 95 mW.
+     - ``make power-breakdown`` and ``make lp-power-breakdown``, run 14,
+       and sign-off's power goal
+   * - P3
+     - Keys of ``[power]`` add up across files, so a configuration could
+       set the idle window and pass on the base's RTL at about 3.5 mW.
+     - serious
+     - The lock sets mode ``func``, corner tt_025C_1v80, the workload run
+       and the window from 0 to ``idle_end_ns``.
+     - ``signoff validate`` of the lock, and the window in the power item's
+       note of run 14 (0 to 156,040 ns of the run's 156,327)
+   * - P4
+     - The base's die with fewer cells falls below 54%.
+     - serious
+     - The revision sizes its 3:2 die from its own routed cells, and its
+       ports, pin edges and pin order stay the base's.
+     - ``make lp-check-floorplan`` and ``make lp-check-pin-table`` (CI),
+       sign-off's frozen check, run 14
+   * - P5
+     - The listed enables stopped registers that must load: the update
+       stage's held correction beat under backpressure, capture's two drain
+       writes after TLAST, the aperture's grant, which turns on every edge,
+       and a picker's estimate, which clears on a ready that a stopped
+       clock holds.
+     - serious
+     - Every narrowed enable covers each cycle in which a register under it
+       can change, with an assertion of that rule. The grant has a gate of
+       its own with the base's enable, and the aperture's clock runs while
+       any estimate is offered. The lockstep runs add random
+       backpressure.
+     - ``make lp-patch-checks`` and ``make test-lp-patch-checks`` (CI), which
+       fail on the three wrong enables
+   * - P6
+     - The base's white-box gate rules name the base's enables and fail on
+       the narrowed ones.
+     - serious
+     - The revision keeps its own gate rules in ``lp/gates``, and the locked
+       testbench's black-box runs pass unchanged.
+     - ``make lp-gate-rules`` (CI), which fails on the three wrong enables,
+       and sign-off's bench
+   * - P7
+     - The enable-path budget left out clock-to-output and the gate's lead.
+     - minor
+     - The budget is about 6.1 ns for a unit gate under the trunk and
+       8.0 ns for an inferred gate 0.5 ns above its flops.
+     - sign-off's setup checks at the gates' enable pins at ss, run 14
+   * - P8
+     - A resolved product put a 20-bit carry-propagate add behind the Booth
+       tree, and the synthesis estimate missed the product stage by 3.07 ns
+       at ss_100C_1v60.
+     - serious
+     - The product pair stays carry-save and the running sum alone is
+       resolved, with a start flag for each lag. This removes 2,115 flops
+       in place of 3,600.
+     - the synthesis estimate and sign-off's slack, run 14
+   * - P9
+     - With the base's functional constraints, synthesis inferred no clock
+       gate at all. The delay limit on the reset ports also covers the
+       paths through the synchronizers' clear arcs, and ``scan_en`` without
+       an input delay leaves every register behind a unit gate untimed.
+     - serious
+     - For synthesis alone, the revision's functional constraints leave
+       out that delay limit and give ``scan_en`` and ``test_mode`` the scan
+       ports' budget. Layout and sign-off read them as the base's, since
+       sign-off's port checks fail on a reset port without the limit.
+     - the gate count of ``make lp-synth``, sign-off's sdc and constrained
+       checks, run 14
+
+8. Checked without fault
 ========================
 
 These parts of the plan were recomputed and found correct: bank packing and
