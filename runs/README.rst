@@ -30,6 +30,7 @@ Run   Commit     Stage reached      WNS (ns)   TNS (ns)  Hold (ns)  Overflow    
 11    9bde793    grade close [5]    +0.25      0         +0.06      0 [6]        0      0.88          r11_grade_closure
 12    e69b3af    release 1.1 [7]    +0.25      0         +0.05      0 [6]        0      0.86 [7]      r12_release_1_1
 13    c687cde    release 1.2 [8]    +0.25      0         +0.05      0 [6]        0      0.87 [8]      r13_release_1_2
+14    7616d20    low-power [9]      +0.49      0         +0.09      0 [6]        0      0.79          r14_low_power
 ====  =========  =================  =========  ========  =========  ===========  =====  ============  ==================
 
 Notes:
@@ -63,3 +64,5 @@ Notes:
    on it and the grade. Slack is the worst of the five (grade's setup,
    ECO's hold), and area that of the spares and the metal change. The base,
    the ECO and the grade are byte-identical to release 1.1.
+9. The low-power revision ``pac_lp``, signed off in a whole run with 10
+   jobs after a first whole run had failed on the reset ports' constraints.
