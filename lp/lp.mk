@@ -192,6 +192,9 @@ lp-views: lp-sources
 # revision's own gate rules and its assertions under the locked testbench.
 include lp/patch_checks.mk
 
+# Tests of the mutants that survive the locked testbench.
+include lp/mutants.mk
+
 .PHONY: lp-patch-checks
 lp-patch-checks: lp-lockstep lp-pair-lockstep lp-patch-proofs lp-gate-rules lp-assertions
 

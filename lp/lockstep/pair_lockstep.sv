@@ -63,13 +63,22 @@ module pair_lockstep;
 
     int unsigned seed;
     int unsigned state;
+    int unsigned reset_state;
     int          cycles_wanted;
+    int          resets_wanted;
 
     function automatic int unsigned next_random();
         state ^= state << 13;
         state ^= state >> 17;
         state ^= state << 5;
         return state;
+    endfunction
+
+    function automatic int unsigned next_reset_random();
+        reset_state ^= reset_state << 13;
+        reset_state ^= reset_state >> 17;
+        reset_state ^= reset_state << 5;
+        return reset_state;
     endfunction
 
     // Jobs of 47 cycles as the scheduler gives them: in_first at phase 23,
@@ -93,6 +102,36 @@ module pair_lockstep;
                 threshold = next_random() % 2 ? 24'(next_random() % 24'h4000) : 24'(next_random());
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Mid-run resets
+    // ------------------------------------------------------------------------
+
+    // +resets=N spreads N core resets over the run. Their times come from a
+    // generator of their own, so that a seed without them keeps its stimulus.
+    // One reset in four falls and rises between two rising edges. Such a
+    // pulse clears only the flops with an asynchronous reset, so a flop that
+    // has lost its reset still holds its value after it.
+    int resets_done  = 0;
+    int resets_short = 0;
+
+    task automatic mid_run_reset();
+        int edges;
+        @(negedge clk);
+        #1;
+        rst_n = 1'b0;
+        if (next_reset_random() % 4 == 0) begin
+            #2;
+            resets_short++;
+        end else begin
+            edges = 1 + next_reset_random() % 3;
+            repeat (edges) @(posedge clk);
+            @(negedge clk);
+            #1;
+        end
+        rst_n = 1'b1;
+        resets_done++;
+    endtask
 
     // ------------------------------------------------------------------------
     // Comparison
@@ -132,19 +171,34 @@ module pair_lockstep;
     end
 
     initial begin
+        int span;
+        int gap;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         if (!$value$plusargs("cycles=%d", cycles_wanted))
             cycles_wanted = 200000;
-        state = seed * 32'h9E3779B9 ^ 32'h2545F491;
+        if (!$value$plusargs("resets=%d", resets_wanted))
+            resets_wanted = 0;
+        state       = seed * 32'h9E3779B9 ^ 32'h2545F491;
+        reset_state = seed * 32'h85EBCA6B ^ 32'h68E31DA4;
         #1;
         rst_n = 1'b0;
         repeat (3) @(negedge clk);
         rst_n = 1'b1;
+        span = cycles_wanted / (resets_wanted + 1);
+        for (int reset = 0; reset < resets_wanted; reset++) begin
+            gap = 1 + next_reset_random() % span;
+            repeat (gap) @(negedge clk);
+            cycles_wanted -= gap;
+            mid_run_reset();
+        end
         repeat (cycles_wanted) @(negedge clk);
         $display("pair_lockstep: seed %0d: %0d cycles compared, %0d estimates taken, %0d accepted, %0d mismatches",
                  seed, compared, estimates, accepted, mismatches);
-        if (mismatches != 0 || estimates == 0 || accepted == 0)
+        if (resets_wanted != 0)
+            $display("pair_lockstep: seed %0d: %0d mid-run resets, %0d of them between two rising edges",
+                     seed, resets_done, resets_short);
+        if (mismatches != 0 || estimates == 0 || accepted == 0 || resets_done != resets_wanted)
             $error("pair_lockstep: FAIL");
         else
             $display("pair_lockstep: PASS");
