@@ -930,7 +930,8 @@ Every revision of release 1.2 is signed off, and nothing stands in
 - Its lane and picker pair gives no answer in the module proof, and its
   top level is not equivalent to the base's at its own ports by design,
   so the lockstep runs stand for both.
-- Three mutants survive its locked testbench: 21, 95 and 106
+- Three mutants survive its locked testbench: 21, 95 and 106. Its own
+  tests kill 21 and 106 and prove 95 equivalent
   (runs/r14_low_power.rst, section 6).
 
 13. Low-power revision

@@ -175,8 +175,13 @@ final netlists are proved equal to the patched RTL.
 6. Not checked
 ==============
 
-- Three mutants survive the locked testbench: 21 (``u_sched.run`` stuck at
-  1), 95 (as in the base) and 106 (a picker's ``value_valid`` never reset).
+- Three mutants survive the locked testbench, so the sign-off score stays
+  29 of 30 and 18 of 20: 21 (``u_sched.run`` stuck at 1), 95 (as in the
+  base) and 106 (a picker's ``value_valid`` never reset). The scheduler's
+  bench kills 21, the aperture's module proof shows 95 equivalent, and the
+  pair lockstep with mid-run resets and the revision's gate rules kill 106
+  (``make test-lp-mutant-tests``). The pair lockstep needs a reset shorter
+  than a clock period for it, which the block never makes.
 - The module proof of the lane and picker pair gives no answer, and the top
   level has no module proof.
 - The SRAM figures rest on the typical-only view.

@@ -76,7 +76,8 @@ goal of 95 mW of standard cells with 87.2 mW, is signed off at commit
 - The low-power revision routes at 54.2%, 0.8 point from its lower bound,
   has no hand-off views and no locked die goal yet, its lane and picker
   pair has no finished module proof, and mutants 21, 95 and 106 survive its
-  locked testbench.
+  locked testbench, though its own tests kill 21 and 106 and prove 95
+  equivalent.
 
 The Hearst-PAC Integration Notes, section 12, give each point in full.
 
