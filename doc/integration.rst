@@ -671,6 +671,9 @@ Grade's whole sign-off                                 13646fd  10              
 ``.ci/run``                                            63537bc  8              25 min         8 min of it for the grade
 ``.ci/run``                                            e69b3af  8              22 min         42 steps
 ``.ci/run``                                            6701795  8              26 min         61 steps
+Low-power revision's whole sign-off with ``--record``  7616d20  10                            19 min, in the project's checkout
+``.ci/run``                                            0a8264a  8              25 min         77 steps, 15 of them for the
+                                                                                              low-power revision beside the rest
 =====================================================  =======  =============  =============  ==============================
 
 9.4 Targets of release 1.2
