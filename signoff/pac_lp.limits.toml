@@ -118,3 +118,17 @@ max    = 375
 figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw"
 max    = 95
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# A die of about 1,762 x 2,636 um holds the revision's routed standard-cell
+# area (814,567 um2 with taps) at 54.1% of the core less each SRAM and its
+# 10 um halo. The bounds lie about one point of utilization either side
+# of 55%.
+
+[[goal]]
+figure = "die_area_um2"
+min    = 4590000
+max    = 4650000
