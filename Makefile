@@ -140,9 +140,8 @@ test-check-excerpts:
 # stepping with spares, the metal-only change on that, the 125 MHz grade and
 # the low-power revision. For each, the whole sign-off run first, then the
 # project's own checks of what it does not measure; then the hand-off views
-# of all but the low-power revision, whose views are written apart. Every
-# one runs, and the target fails if any of them failed. `make release` adds
-# the release bars of the sign-off command.
+# of all six. Every one runs, and the target fails if any of them failed.
+# `make release` adds the release bars of the sign-off command.
 PROJECT_CHECKS := check-floorplan layout-checks fourstate equiv gate-rules
 ECO_CONFIG     := signoff/$(TOP)_eco.toml
 SIGNOFF_FLAGS  ?=

@@ -180,9 +180,14 @@ lp-test: lp-sources
 lp-signoff: layout lp-final
 	$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# The hand-off views, written and read back as the ECO's are.
+# The hand-off views, written and read back as the ECO's are. In the top
+# make, `make views` writes them after the grade's.
 lp-views: lp-sources
 	$(LP_MAKE) views-eco
+
+ifneq ($(BUILD),$(LP_BUILD))
+views: lp-views
+endif
 
 # ----------------------------------------------------------------------------
 # RTL patches
