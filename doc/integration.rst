@@ -223,7 +223,8 @@ tape-out database from release 1.2 on, or that of ``pac_metal_eco`` where
 the metal revision with STATUS.REJECTED is wanted. The ECO set of release
 1.1 stays available. ``make views-base``, ``make views-eco``,
 ``make views-spares`` and ``make views-metal`` write one set each, and
-``make views`` writes all of them and the grade's. No view is committed.
+``make views`` writes all of them, the grade's and the low-power
+revision's. No view is committed.
 The sets are listed below.
 
 ======  ==============  =====================================  =================================  ===============================
@@ -878,7 +879,7 @@ Command                          What it does
 ``make lp-checks``               the low-power revision's project checks
 ``make lp-patch-checks``         its lockstep runs, module proofs, gate rules and assertions
 ``make lp-power-breakdown``      its power by unit and group against the base's
-``make views``                   the hand-off views of all five, written and read back
+``make views``                   the hand-off views of all six, written and read back
 ``make transition-survey``       the worst transition of the cells' pins in each revision
 ``make signoff``                 all six rebuilt, their whole sign-off runs and project checks
 ``make release``                 the same with the release bars
@@ -956,7 +957,7 @@ Item                             Base                       pac_lp
 Hold uncertainty                 0.04 ns                    0.06 ns
 Maximum transition, every net    1.5 ns                     1.0 ns, clock nets included
 Die                              1,785.26 x 2,668.32 um     1,762.26 x 2,635.68 um (4.645 mm2)
-Pin edges and order              section 1                  the base's, from the base's pin table
+Pin edges and order              section 1                  the base's; west pins 16.32 um lower
 Flops                            15,460                     13,345
 Clock gates                      11 instantiated            12 instantiated, 259 inferred
 Logic                            the RTL's                  the patched RTL, proved equal to its netlists
@@ -966,6 +967,12 @@ The lanes keep a resolved running sum in place of a carry-save pair, and
 the capture, aperture, update and table-bank gates open only on their own
 work (Hearst-PAC Design Plan, section 9). Every inferred gate's test enable
 is on ``scan_en``, so every gate passes the clock in shift.
+
+Every pin keeps the base's edge, layer and order, placed from the base's
+pin table. North and south pins lie at the base's distance from the west
+edge. West pins keep their distance from ``clk``, which lies at the middle
+of the west edge in both, so each is 16.32 um lower than in the base. The
+chip takes the exact places from the revision's LEF.
 
 13.2 Clocks and budgets
 -----------------------
@@ -997,7 +1004,18 @@ Standard cells, idle with the clock running   3.509 mW    2.341 mW
 The static drop at the strap ends, fed at the points of
 ``signoff/pac_lp.sources.toml``, is 0.29% on ``VDD`` and 0.26% on ``VSS``.
 
-13.4 Sign-off
+13.4 Views
+----------
+
+``make views`` writes and reads back the revision's views after the
+grade's, and ``make lp-views`` writes them alone. They are written from the
+revision's final database, ``build/pac_lp/eco/6_finish.odb``, with
+``constraints/pac_lp_func.sdc`` and ``constraints/pac_lp_shift.sdc``, into
+``build/pac_lp/eco/views/``, under the file names of section 6 and by the
+same sessions, one corner each. They are read back by the checks of section
+6.5 but the comparison of abstracts, since the revision's outline differs.
+
+13.5 Sign-off
 -------------
 
 The configuration is ``signoff/pac_lp.toml``. It includes the locked
