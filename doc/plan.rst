@@ -1195,4 +1195,5 @@ placement against 4.0 ns of insertion and 0.5 ns of skew, before routing.
 The floorplan script finds no macro rows clear of the met5 straps for core
 heights from 2,592 to 2,611 um, which is where 55% falls for the revision's
 netlist. The next core that places them is 2,613.9 um high, and the
-revision routes at 54.1% there (run 14).
+revision routes at 54.2% there (816,792 um2 with taps on the signed-off
+layout of run 14).

@@ -11,5 +11,5 @@
 # netlist the base's floorplan finds no macro rows clear of the met5 straps
 # with figures from 1.299 to 1.366 (core heights of 2,592 to 2,611 um), so
 # the next figure that places them is used, and the revision routes at
-# 54.1% (814,567 um2).
+# 54.2% (816,792 um2 with taps, run 14).
 set routed_growth      1.368
