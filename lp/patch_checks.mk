@@ -4,7 +4,9 @@
 
 # Included by lp/lp.mk, or read alone as `make -f lp/patch_checks.mk TARGET`.
 # Every check writes its own patched copy under build/pac_lp_verify, so that
-# none of them reads or writes the revision's build folder.
+# none of them reads or writes the revision's build folder. The checks are
+# the scripts of lp/checks and lp/gates, and each lp_check_NAME below gives
+# the call of one on a patched copy.
 
 ifndef EQUIV_JOB
 SHELL            := /bin/bash
@@ -27,20 +29,18 @@ LP_VERIFY           := build/pac_lp_verify
 LP_VERIFY_PATCHES   := $(sort $(wildcard lp/rtl/*.patch))
 LP_VERIFY_RTL       := $(LP_VERIFY)/rtl
 LP_PATCH_CHECKS     := python3 grade/patch_checks.py
-LP_LOCKSTEP_PY      := python3 lp/lockstep/lp_checks.py
 LP_KIT              := $(PDK_ROOT)/sky130A/libs.ref
 LP_SRAM_MODEL       := $(LP_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 LP_THREADS          ?= 4
 
-# $(call lp_copy,OUT,EXTRA_PATCHES)
-lp_copy              = python3 scripts/grade_sources.py rtl --out $(1) \
-                           $(foreach patch,$(LP_VERIFY_PATCHES) $(2),--patch $(patch)) $(RTL)
+# The revision's patches and the frozen RTL, as the test scripts take them
+LP_COPY_INPUTS      := $(foreach patch,$(LP_VERIFY_PATCHES),--patch $(patch)) $(RTL)
 
 ifndef LP_PROOF_UNIT
 
 .PHONY: lp-verify-sources
 lp-verify-sources:
-	@$(call lp_copy,$(LP_VERIFY_RTL)) > /dev/null \
+	@python3 scripts/grade_sources.py rtl --out $(LP_VERIFY_RTL) $(LP_COPY_INPUTS) > /dev/null \
 	    || { echo "lp-verify-sources: FAIL, the patches of lp/rtl do not apply" >&2; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -67,65 +67,28 @@ LP_BENCH_RUNS        = $(shell $(lp_bench) plusargs)
 LP_TIMESCALE         = $(shell $(lp_bench) timescale)
 LP_CLOCKS            = $(shell python3 -c 'import json; print(*(clock["port"] for clock in json.load(open("design.json"))["clocks"]))')
 
-# The units under narrowed gates keep the frozen RTL, so their registers are
-# compared too. A data register that loads on every edge of its clock is
-# compared only where the valid bit that travels with it is set in the
-# frozen copy, because a gate that stops earlier leaves an older value in it
-# that nothing reads. emit_count is cleared by the patched aperture clock
-# outside EMIT, where the frozen one may hold 64.
-LP_STATE_UNITS      := u_capture:pac_capture u_xbar:pac_xbar u_aperture:pac_aperture u_update:pac_update
-LP_STATE_QUALIFIERS := u_capture.data_q:write_q u_capture.sample_q:wr_en \
-                       u_xbar.g_bank.din_q:~csb_q&~web_q \
-                       u_aperture.b_sum:b_valid u_aperture.b_count:b_valid \
-                       u_aperture.c_sum:c_valid u_aperture.c_count:c_valid \
-                       u_aperture.d_sum:d_valid u_aperture.d_count:d_valid u_aperture.d_above:d_valid \
-                       u_aperture.d_magnitude:d_valid u_aperture.d_negative:d_valid \
-                       u_aperture.e_sum:e_valid u_aperture.e_count:e_valid u_aperture.e_quotient:e_valid \
-                       u_aperture.e_tens:e_valid u_aperture.e_rest:e_valid u_aperture.e_negative:e_valid \
-                       u_aperture.f_sum:f_valid u_aperture.f_count:f_valid u_aperture.f_quotient:f_valid \
-                       u_aperture.f_negative:f_valid \
-                       u_aperture.emit_count:state==2'd3
+LP_LOCKSTEP          = lp/checks/lockstep.sh --top $(TOP) --timescale $(LP_TIMESCALE) \
+                       $(foreach clock,$(LP_CLOCKS),--clock $(clock)) --value LANES=$(LANES) \
+                       --jobs $(LP_LOCKSTEP_JOBS) --limit $(LP_LOCKSTEP_LIMIT_S)
 
-lp_top_file          = $(filter %/$(TOP).v,$(RTL))
+# The simulator compiles the copies that the script writes under OUT.
+# $(call lp_lockstep_bench,OUT) and $(call lp_lockstep_random,OUT)
 lp_lockstep_files    = $(addprefix $(1)/frozen/,$(notdir $(RTL))) $(addprefix $(1)/patched/,$(notdir $(RTL))) \
                        $(1)/top/$(TOP).v
-lp_lockstep_runs     = grade/lockstep_runs.sh --mode plain --out $(1) --jobs $(LP_LOCKSTEP_JOBS) \
-                       --limit $(LP_LOCKSTEP_LIMIT_S)
+lp_lockstep_bench    = --bench-command "$(call lp_sim,$(LP_BENCH_TOP),$(call lp_lockstep_files,$(1)) $(LP_BENCH_FILES),$(LP_BENCH_INCLUDES),$(1)/bench/cache)" \
+                       $(foreach run,$(LP_BENCH_RUNS),--bench-run $(run))
+lp_lockstep_random   = --random-command "$(call lp_sim,pac_lp_random_tb,$(call lp_lockstep_files,$(1)) $(LP_RANDOM_BENCH),,$(1)/random/cache)" \
+                       --seeds "$(LP_LOCKSTEP_SEEDS)" --lines $(LP_LOCKSTEP_LINES)
 
-# $(call lp_lockstep_sources,PATCHED_RTL_DIR,OUT)
-lp_lockstep_sources  = rm -rf $(2); \
-                       $(LP_PATCH_CHECKS) prefix --prefix frozen_ --out $(2)/frozen $(RTL) \
-                       && $(LP_PATCH_CHECKS) prefix --prefix patched_ --out $(2)/patched \
-                              $(addprefix $(1)/,$(notdir $(RTL))) \
-                       && $(LP_PATCH_CHECKS) wrapper --top $(TOP) --top-file $(lp_top_file) \
-                              --timescale $(LP_TIMESCALE) --frozen-prefix frozen_ --patched-prefix patched_ \
-                              $(foreach clock,$(LP_CLOCKS),--clock $(clock)) --out $(2)/ports/$(TOP).v \
-                       && $(LP_LOCKSTEP_PY) state --wrapper $(2)/ports/$(TOP).v --value LANES=$(LANES) \
-                              $(foreach unit,$(LP_STATE_UNITS),--unit $(unit)) \
-                              $(foreach qualifier,$(LP_STATE_QUALIFIERS),--qualify "$(qualifier)") \
-                              --out $(2)/top/$(TOP).v $(RTL) \
-                       || { echo "lp-lockstep: FAIL, the lockstep sources could not be written" >&2; exit 1; }
-
-# $(call lp_lockstep_bench,OUT)
-lp_lockstep_bench    = $(call lp_lockstep_runs,$(1)/bench) $(foreach run,$(LP_BENCH_RUNS),--run $(run)) \
-                       --command "$(call lp_sim,$(LP_BENCH_TOP),$(call lp_lockstep_files,$(1)) $(LP_BENCH_FILES),$(LP_BENCH_INCLUDES),$(1)/bench/cache)"
-
-# $(call lp_lockstep_random,OUT)
-lp_lockstep_random   = $(call lp_lockstep_runs,$(1)/random) \
-                       $(foreach seed,$(LP_LOCKSTEP_SEEDS),--run "+seed=$(seed) +lines=$(LP_LOCKSTEP_LINES)") \
-                       --command "$(call lp_sim,pac_lp_random_tb,$(call lp_lockstep_files,$(1)) $(LP_RANDOM_BENCH),,$(1)/random/cache)"
-
-# $(call lp_lockstep,PATCHED_RTL_DIR,OUT)
-lp_lockstep          = $(call lp_lockstep_sources,$(1),$(2)); failed=""; \
-                       $(call lp_lockstep_bench,$(2)) || failed="$$failed bench"; \
-                       $(call lp_lockstep_random,$(2)) || failed="$$failed random"; \
-                       if [ -n "$$failed" ]; then echo "lp-lockstep: FAIL in the runs:$$failed" >&2; exit 1; fi; \
-                       echo "lp-lockstep: PASS, the patched block matches the frozen one at every output and edge," \
-                            "and the narrowed units' registers at every clk edge"
+# $(call lp_check_lockstep,PATCHED_RTL_DIR,OUT), and the same for one stimulus
+lp_check_lockstep        = $(LP_LOCKSTEP) --rtl $(1) --out $(2) $(call lp_lockstep_bench,$(2)) \
+                           $(call lp_lockstep_random,$(2)) $(RTL)
+lp_check_lockstep_bench  = $(LP_LOCKSTEP) --rtl $(1) --out $(2) $(call lp_lockstep_bench,$(2)) $(RTL)
+lp_check_lockstep_random = $(LP_LOCKSTEP) --rtl $(1) --out $(2) $(call lp_lockstep_random,$(2)) $(RTL)
 
 .PHONY: lp-lockstep
 lp-lockstep: lp-verify-sources
-	@$(call lp_lockstep,$(LP_VERIFY_RTL),$(LP_VERIFY)/lockstep)
+	@$(call lp_check_lockstep,$(LP_VERIFY_RTL),$(LP_VERIFY)/lockstep)
 
 # ----------------------------------------------------------------------------
 # Lane and picker pair lockstep
@@ -139,32 +102,18 @@ LP_PAIR_CYCLES      ?= 1000000
 LP_PAIR_LIMIT_S     := 120
 LP_PAIR_FILES       := pac_lane.v pac_peak.v
 
-# $(call lp_pair_lockstep,PATCHED_RTL_DIR,OUT)
-lp_pair_lockstep     = rm -rf $(2); mkdir -p $(2); \
-                       $(LP_PATCH_CHECKS) prefix --prefix frozen_ --out $(2)/frozen $(addprefix rtl/,$(LP_PAIR_FILES)) \
-                       && $(LP_PATCH_CHECKS) prefix --prefix patched_ --out $(2)/patched \
-                              $(addprefix $(1)/,$(LP_PAIR_FILES)) \
-                       || { echo "lp-pair-lockstep: FAIL, the pair sources could not be written" >&2; exit 1; }; \
-                       failed=""; \
-                       for seed in $(LP_PAIR_SEEDS); do \
-                           status=0; \
-                           timeout $(LP_PAIR_LIMIT_S) $(call lp_sim,pair_lockstep,$(addprefix $(2)/frozen/,$(LP_PAIR_FILES)) \
-                               $(addprefix $(2)/patched/,$(LP_PAIR_FILES)) $(LP_PAIR_BENCH),,$(2)/cache) \
-                               +seed=$$seed +cycles=$(LP_PAIR_CYCLES) > $(2)/seed_$$seed.log 2>&1 || status=$$?; \
-                           summary=$$(grep -m 1 '^pair_lockstep: seed' $(2)/seed_$$seed.log); \
-                           if [ $$status -eq 0 ] && grep -q '^pair_lockstep: PASS$$' $(2)/seed_$$seed.log; then \
-                               echo "lp-pair-lockstep: pass, $$summary"; \
-                           else \
-                               echo "lp-pair-lockstep: fail, exit $$status, $${summary:-no summary}," \
-                                    "$$(grep -m 1 'mismatch' $(2)/seed_$$seed.log)"; failed="$$failed $$seed"; \
-                           fi; \
-                       done; \
-                       if [ -n "$$failed" ]; then echo "lp-pair-lockstep: FAIL on the seeds:$$failed" >&2; exit 1; fi; \
-                       echo "lp-pair-lockstep: PASS, the patched pair matches the frozen pair at every edge"
+# $(call lp_pair_command,OUT)
+lp_pair_command      = $(call lp_sim,pair_lockstep,$(addprefix $(1)/frozen/,$(LP_PAIR_FILES)) \
+                           $(addprefix $(1)/patched/,$(LP_PAIR_FILES)) $(LP_PAIR_BENCH),,$(1)/cache)
+
+# $(call lp_check_pair_lockstep,PATCHED_RTL_DIR,OUT)
+lp_check_pair_lockstep = lp/checks/pair_lockstep.sh --rtl $(1) --out $(2) --seeds "$(LP_PAIR_SEEDS)" \
+                         --cycles $(LP_PAIR_CYCLES) --limit $(LP_PAIR_LIMIT_S) \
+                         --command "$(call lp_pair_command,$(2))" $(addprefix rtl/,$(LP_PAIR_FILES))
 
 .PHONY: lp-pair-lockstep
 lp-pair-lockstep: lp-verify-sources
-	@$(call lp_pair_lockstep,$(LP_VERIFY_RTL),$(LP_VERIFY)/pair_lockstep)
+	@$(call lp_check_pair_lockstep,$(LP_VERIFY_RTL),$(LP_VERIFY)/pair_lockstep)
 
 # ----------------------------------------------------------------------------
 # Module proofs
@@ -199,73 +148,23 @@ LP_PROOF_BUDGET_S   ?= 150
 LP_PROOF_SKIPPED    := pac
 LP_EQUIV_THREADS    ?= 2
 
+# The script adds the unit, its folders and LP_PROOF_DROPS.
 LP_PROOF_MAKE        = $(MAKE) --no-print-directory -f lp/patch_checks.mk lp-proof-unit LANES=$(LANES) \
                        SYNTH_THREADS=$(LP_THREADS) EQUIV_THREADS=$(LP_EQUIV_THREADS) \
-                       EQUIV_BUDGET_S=$(LP_PROOF_BUDGET_S) LP_PROOF_DROPS="$(LP_PROOF_DROPS)"
+                       EQUIV_BUDGET_S=$(LP_PROOF_BUDGET_S)
 
-# The patched copy with prefixed module names, and for each unit the
-# module that synthesis reads as its top.
-# $(call lp_proof_sources,PATCHED_RTL_DIR,OUT,UNIT)
-lp_proof_sources     = case $(3) in \
-                           pac$(foreach drop,$(LP_PROOF_DROPS),|$(firstword $(subst :, ,$(drop))))) ;; \
-                           pac_lane_pair) \
-                               $(LP_LOCKSTEP_PY) pair --name $(3) --out $(2)/frozen_pair.v rtl/pac_lane.v rtl/pac_peak.v \
-                               && $(LP_LOCKSTEP_PY) pair --name $(3) --prefix patched_ --out $(2)/units/$(3).v \
-                                      $(2)/patched/pac_lane.v $(2)/patched/pac_peak.v ;; \
-                           *) $(LP_LOCKSTEP_PY) wrapper --module $(3) --prefix patched_ --frozen $(RTL) \
-                                  --patched $(addprefix $(2)/patched/,$(notdir $(RTL))) \
-                                  $(foreach tie,$(LP_PROOF_TIES),--tie $(tie)) --out $(2)/units/$(3).v ;; \
-                       esac
-
-# $(call lp_proofs,PATCHED_RTL_DIR,OUT,UNITS)
-lp_proofs            = rm -rf $(2); mkdir -p $(2); \
-                       changed=$$($(LP_PATCH_CHECKS) changed --patched $(1) $(RTL)) \
-                           || { echo "lp-patch-proofs: FAIL, the patched modules could not be listed" >&2; exit 1; }; \
-                       for module in $$changed; do \
-                           case " $(LP_PROOF_COVERS) " in *" $$module:"*) ;; \
-                               *) echo "lp-patch-proofs: FAIL, $$module is patched and no unit proves it" >&2; exit 1 ;; \
-                           esac; \
-                       done; \
-                       $(LP_PATCH_CHECKS) prefix --prefix patched_ --out $(2)/patched $(addprefix $(1)/,$(notdir $(RTL))) \
-                           || { echo "lp-patch-proofs: FAIL, the prefixed copy could not be written" >&2; exit 1; }; \
-                       proved=""; open=""; failed=""; \
-                       for unit in $(filter-out $(3),$(LP_PROOF_SKIPPED)); do \
-                           echo "lp-patch-proofs: $$unit: not proved, skipped, the block lockstep runs stand for it"; \
-                       done; \
-                       for unit in $(3); do \
-                           case " $(LP_PROOF_COVERS) " in *":$$unit "*) ;; *) continue ;; esac; \
-                           covered=""; \
-                           for module in $$changed; do \
-                               case " $(LP_PROOF_COVERS) " in *" $$module:$$unit "*) covered=yes ;; esac; \
-                           done; \
-                           [ -n "$$covered" ] || continue; \
-                           start=$$(date +%s); status=0; \
-                           ( $(call lp_proof_sources,$(1),$(2),$$unit) ) > $(2)/$$unit.log 2>&1 \
-                               && $(LP_PROOF_MAKE) LP_PROOF_UNIT=$$unit LP_PROOF_RTL_DIR=$(1) LP_PROOF_SOURCES=$(2) \
-                                      LP_PROOF_DIR=$(2)/$$unit >> $(2)/$$unit.log 2>&1 || status=$$?; \
-                           checker=$$(cat $(2)/$$unit/checker_exit 2>/dev/null); \
-                           took="$$(( $$(date +%s) - start )) s"; \
-                           case $$status:$$checker in \
-                               0:0) echo "lp-patch-proofs: $$unit: proved equivalent (exit 0, $$took)"; \
-                                    proved="$$proved $$unit" ;; \
-                               *:1) echo "lp-patch-proofs: $$unit: not equivalent (exit 1, $$took), see $(2)/$$unit.log"; \
-                                    failed="$$failed $$unit" ;; \
-                               *:) echo "lp-patch-proofs: $$unit: not proved, the build stopped before the checker," \
-                                        "see $(2)/$$unit.log"; failed="$$failed $$unit" ;; \
-                               *) case " $(LP_PROOF_OPEN) " in *" $$unit "*) expected="listed as open" ;; \
-                                      *) expected="NOT listed as open in lp/patch_checks.mk" ;; esac; \
-                                  echo "lp-patch-proofs: $$unit: no answer within the budget of $(LP_PROOF_BUDGET_S) s" \
-                                       "(exit $$checker, $$took), not proved, $$expected"; open="$$open $$unit" ;; \
-                           esac; \
-                       done; \
-                       if [ -n "$$failed" ]; then echo "lp-patch-proofs: FAIL, not equivalent or not built:$$failed" >&2; exit 1; fi; \
-                       echo "lp-patch-proofs: no unit is found unequal; proved:$${proved:- none};" \
-                            "no answer, covered by the lockstep runs only:$${open:- none};" \
-                            "skipped:$(if $(filter-out $(3),$(LP_PROOF_SKIPPED)), $(filter-out $(3),$(LP_PROOF_SKIPPED)), none)"
+# $(call lp_check_proof,PATCHED_RTL_DIR,OUT)
+lp_check_proof       = lp/checks/proofs.sh --rtl $(1) --out $(2) --prove "$(LP_PROOF_MAKE)" \
+                       --budget $(LP_PROOF_BUDGET_S) $(foreach unit,$(LP_PROOF_UNITS),--unit $(unit)) \
+                       $(foreach cover,$(LP_PROOF_COVERS),--cover $(cover)) \
+                       $(foreach tie,$(LP_PROOF_TIES),--tie $(tie)) \
+                       $(foreach drop,$(LP_PROOF_DROPS),--drop $(drop)) \
+                       $(foreach unit,$(LP_PROOF_OPEN),--open $(unit)) \
+                       $(foreach unit,$(LP_PROOF_SKIPPED),--skipped $(unit)) $(RTL)
 
 .PHONY: lp-patch-proofs
 lp-patch-proofs: lp-verify-sources
-	@$(call lp_proofs,$(LP_VERIFY_RTL),$(LP_VERIFY)/proofs,$(LP_PROOF_UNITS))
+	@$(call lp_check_proof,$(LP_VERIFY_RTL),$(LP_VERIFY)/proofs)
 
 # ----------------------------------------------------------------------------
 # Gate rules and assertions
@@ -273,104 +172,46 @@ lp-patch-proofs: lp-verify-sources
 
 # The locked testbench with the revision's own white-box gate rules, read
 # through its PAC_TB_GATES hook from lp/gates ahead of tb.
-LP_GATE_RULES        = lp/gates/gate_rules.sh --build "$(SIM_BUILD)" --jobs $(LP_THREADS)
+# $(call lp_check_gate_rules,PATCHED_RTL_DIR,OUT)
+lp_check_gate_rules  = lp/gates/gate_rules.sh --build "$(SIM_BUILD)" --jobs $(LP_THREADS) --rtl $(1) --out $(2)
 
 # The locked testbench's runs on the patched RTL in four states, where the
 # gate assertions of pac.v are live.
 LP_ASSERTION_LIMIT_S := 300
-LP_ASSERTIONS        = lp/gates/assertion_runs.sh --jobs $(LP_THREADS) --limit $(LP_ASSERTION_LIMIT_S)
 lp_assertion_command = $(call lp_sim,$(LP_BENCH_TOP),$(addprefix $(1)/,$(notdir $(RTL))) $(LP_BENCH_FILES),$(LP_BENCH_INCLUDES),$(2)/cache)
 
-# $(call lp_gate_rules,PATCHED_RTL_DIR,OUT)
-lp_gate_rules        = $(LP_GATE_RULES) --rtl $(1) --out $(2)
-
-# $(call lp_assertions,PATCHED_RTL_DIR,OUT)
-lp_assertions        = $(LP_ASSERTIONS) --rtl $(1) --out $(2) --command "$(call lp_assertion_command,$(1),$(2))" \
+# $(call lp_check_assertions,PATCHED_RTL_DIR,OUT)
+lp_check_assertions  = lp/gates/assertion_runs.sh --jobs $(LP_THREADS) --limit $(LP_ASSERTION_LIMIT_S) \
+                       --rtl $(1) --out $(2) --command "$(call lp_assertion_command,$(1),$(2))" \
                        $(foreach run,$(LP_BENCH_RUNS),--run $(run))
 
 .PHONY: lp-gate-rules lp-assertions
 lp-gate-rules: lp-verify-sources
-	@$(call lp_gate_rules,$(LP_VERIFY_RTL),$(LP_VERIFY)/gate_rules)
+	@$(call lp_check_gate_rules,$(LP_VERIFY_RTL),$(LP_VERIFY)/gate_rules)
 
 lp-assertions: lp-verify-sources
-	@$(call lp_assertions,$(LP_VERIFY_RTL),$(LP_VERIFY)/assertions)
+	@$(call lp_check_assertions,$(LP_VERIFY_RTL),$(LP_VERIFY)/assertions)
 
 # ----------------------------------------------------------------------------
 # Checks of the checks
 # ----------------------------------------------------------------------------
 
-# Each wrong patch is applied on top of lp/rtl, and each check listed for it
-# must fail on that copy. The proof of the pair on the wrong lane is run as
-# well, and its result, which is expected to be no answer, is only shown.
+# Prints the call of check LP_CHECK (NAME of an lp_check_NAME) on the copy
+# in LP_CHECK_RTL with results in LP_CHECK_OUT, for the test scripts.
+.PHONY: lp-check-command
+lp-check-command:
+	$(if $(value lp_check_$(LP_CHECK)),,$(error lp-check-command: no check named '$(LP_CHECK)'))
+	$(if $(and $(LP_CHECK_RTL),$(LP_CHECK_OUT)),,$(error lp-check-command: LP_CHECK_RTL and LP_CHECK_OUT must be set))
+	@:$(info $(strip $(call lp_check_$(LP_CHECK),$(LP_CHECK_RTL),$(LP_CHECK_OUT))))
+
+# Each wrong patch of tests/cases must fail the checks that the script lists
+# for it.
 LP_TEST_DIR         := $(LP_VERIFY)/test
-LP_WRONG            := update_held_beat capture_drain grant_narrowed lane_acc_start grant_rotation
-lp_wrong_patch       = tests/cases/lp_$(1).patch
-
-LP_EXPECT_update_held_beat := lockstep_bench lockstep_random gate_rules assertions
-LP_EXPECT_capture_drain    := lockstep_bench lockstep_random gate_rules assertions
-LP_EXPECT_grant_narrowed   := lockstep_bench lockstep_random gate_rules assertions
-LP_EXPECT_lane_acc_start   := lockstep_bench pair_lockstep
-LP_EXPECT_grant_rotation   := lockstep_bench lockstep_random proof
-LP_SHOW_lane_acc_start     := proof
-
-# The proofs of a wrong patch cover the units of the module it changes.
-LP_TEST_UNITS_lane_acc_start := pac_lane_pair
-LP_TEST_UNITS_grant_rotation := pac_aperture
-
-# $(call lp_test_check,CASE,CHECK,OUT)
-lp_test_check        = case $(2) in \
-                           lockstep_bench) $(call lp_lockstep_sources,$(LP_TEST_DIR)/$(1)/rtl,$(3)) \
-                                           && $(call lp_lockstep_bench,$(3)) ;; \
-                           lockstep_random) $(call lp_lockstep_sources,$(LP_TEST_DIR)/$(1)/rtl,$(3)) \
-                                            && $(call lp_lockstep_random,$(3)) ;; \
-                           pair_lockstep) $(call lp_pair_lockstep,$(LP_TEST_DIR)/$(1)/rtl,$(3)) ;; \
-                           proof) $(call lp_proofs,$(LP_TEST_DIR)/$(1)/rtl,$(3),$(LP_TEST_UNITS_$(1))) ;; \
-                           gate_rules) $(call lp_gate_rules,$(LP_TEST_DIR)/$(1)/rtl,$(3)) ;; \
-                           assertions) $(call lp_assertions,$(LP_TEST_DIR)/$(1)/rtl,$(3)) ;; \
-                       esac
-
-# A check counts as failing on a wrong patch only where its own comparison
-# or rule gives the failure, not where the bench's checks or a build stop.
-lp_test_patterns     = lp_test_pattern() { case $$1 in \
-                           lockstep_bench) echo '^lockstep bench: fail .* mismatches, first' ;; \
-                           lockstep_random) echo '^lockstep random: fail .* mismatches, first' ;; \
-                           pair_lockstep) echo '^lp-pair-lockstep: fail, exit [0-9]*, .*[1-9][0-9]* mismatches' ;; \
-                           proof) echo ': not equivalent (exit 1' ;; \
-                           gate_rules) echo 'gclk_[a-z]*\(\[[0-9]\]\)\? \(stopped while\|ran [0-9]* cycles into\)' ;; \
-                           assertions) echo 'gate rule failures, first: gclk_' ;; \
-                       esac; }
 
 .PHONY: test-lp-patch-checks
 test-lp-patch-checks:
-	@rm -rf $(LP_TEST_DIR); passed=0; failed=0; start=$$(date +%s); $(lp_test_patterns); \
-	$(foreach case,$(LP_WRONG), \
-	mkdir -p $(LP_TEST_DIR)/$(case); \
-	if ! $(call lp_copy,$(LP_TEST_DIR)/$(case)/rtl,$(call lp_wrong_patch,$(case))) \
-	        > $(LP_TEST_DIR)/$(case)/sources.log 2>&1; then \
-	    echo "test-lp-patch-checks: FAIL, $(call lp_wrong_patch,$(case)) does not apply on lp/rtl"; failed=$$((failed + 1)); \
-	else \
-	    for check in $(LP_EXPECT_$(case)); do \
-	        log=$(LP_TEST_DIR)/$(case)/$$check.log; status=0; \
-	        ( $(call lp_test_check,$(case),$$check,$(LP_TEST_DIR)/$(case)/$$check) ) > $$log 2>&1 || status=$$?; \
-	        pattern=$$(lp_test_pattern $$check); \
-	        if [ $$status -ne 0 ] && grep -q -- "$$pattern" $$log; then \
-	            echo "test-lp-patch-checks: pass, $$check fails on $(case): $$(grep -m 1 -- "$$pattern" $$log | cut -c 1-240)"; \
-	            passed=$$((passed + 1)); \
-	        else \
-	            echo "test-lp-patch-checks: FAIL, $$check gave exit $$status on $(case) without '$$pattern', see $$log"; \
-	            failed=$$((failed + 1)); \
-	        fi; \
-	    done; \
-	    for check in $(LP_SHOW_$(case)); do \
-	        log=$(LP_TEST_DIR)/$(case)/$$check.log; status=0; \
-	        ( $(call lp_test_check,$(case),$$check,$(LP_TEST_DIR)/$(case)/$$check) ) > $$log 2>&1 || status=$$?; \
-	        echo "test-lp-patch-checks: shown only, $$check on $(case) (exit $$status):" \
-	             "$$(grep -h -- '^lp-patch-proofs: pac_[a-z_]*:' $$log | paste -sd ' ')"; \
-	    done; \
-	fi; ) \
-	echo "test-lp-patch-checks: $$(( $$(date +%s) - start )) s"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@lp/checks/test_patch_checks.sh --make "$(MAKE) --no-print-directory -f lp/patch_checks.mk" \
+	    --out $(LP_TEST_DIR) $(LP_COPY_INPUTS)
 
 else
 
