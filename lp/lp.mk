@@ -199,6 +199,7 @@ include lp/patch_checks.mk
 
 # Tests of the mutants that survive the locked testbench.
 include lp/mutants.mk
+include lp/reset_proof.mk
 
 .PHONY: lp-patch-checks
 lp-patch-checks: lp-lockstep lp-pair-lockstep lp-patch-proofs lp-gate-rules lp-assertions

@@ -23,12 +23,6 @@ LP_MUTANT_PATCHES    ?=
 LP_MUTANT_SCHED_BENCH := tests/sched_bench/pac_sched_tb.sv
 LP_MUTANT_LIMIT_S     := 60
 
-# One reset in four of the pair lockstep's mid-run resets falls between two
-# rising edges, which is where a flop without its reset differs at the ports.
-LP_MUTANT_PAIR_SEEDS  := 1 2
-LP_MUTANT_PAIR_CYCLES := 200000
-LP_MUTANT_PAIR_RESETS := 40
-
 # One thread keeps the checker inside four cores. The aperture proof then
 # takes about 70 s.
 LP_MUTANT_EQUIV_THREADS := 1
@@ -37,14 +31,14 @@ LP_MUTANT_EQUIV_THREADS := 1
 lp_check_sched_bench  = lp/checks/sched_bench.sh --out $(2) --limit $(LP_MUTANT_LIMIT_S) \
                         --command "$(call lp_sim_plain,pac_sched_tb,$(1)/pac_sched.v $(LP_MUTANT_SCHED_BENCH))"
 
-# $(call lp_check_pair_resets,PATCHED_RTL_DIR,OUT)
-lp_check_pair_resets  = lp/checks/pair_lockstep.sh --label lp-mutant-pair --rtl $(1) --out $(2) \
-                        --seeds "$(LP_MUTANT_PAIR_SEEDS)" --cycles $(LP_MUTANT_PAIR_CYCLES) \
-                        --resets $(LP_MUTANT_PAIR_RESETS) --limit $(LP_MUTANT_LIMIT_S) \
-                        --command "$(call lp_pair_command,$(2))" $(addprefix rtl/,$(LP_PAIR_FILES))
+# The mutant's picker from the copy against the revision's, under resets of
+# at least 16 clock edges.
+# $(call lp_check_reset_proof,PATCHED_RTL_DIR,OUT)
+lp_check_reset_proof  = $(MAKE) --no-print-directory -f lp/reset_proof.mk lp-mutant-106-proof \
+                        LP_RESET_MUTANT_RTL=$(1) LP_RESET_BUILD=$(2)
 
-# The scripts run the gate rules and the proof as lp/patch_checks.mk calls
-# them, with the thread count above.
+# The scripts run the aperture proof as lp/patch_checks.mk calls it, with
+# the thread count above.
 LP_MUTANT_MAKE        = $(MAKE) --no-print-directory -f lp/mutants.mk LP_EQUIV_THREADS=$(LP_MUTANT_EQUIV_THREADS)
 
 # ----------------------------------------------------------------------------

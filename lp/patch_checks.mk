@@ -99,6 +99,7 @@ lp-lockstep: lp-verify-sources
 LP_PAIR_BENCH       := lp/lockstep/pair_lockstep.sv
 LP_PAIR_SEEDS       ?= 1 2 3 4
 LP_PAIR_CYCLES      ?= 1000000
+LP_PAIR_RESETS      ?= 40
 LP_PAIR_LIMIT_S     := 120
 LP_PAIR_FILES       := pac_lane.v pac_peak.v
 
@@ -108,7 +109,7 @@ lp_pair_command      = $(call lp_sim,pair_lockstep,$(addprefix $(1)/frozen/,$(LP
 
 # $(call lp_check_pair_lockstep,PATCHED_RTL_DIR,OUT)
 lp_check_pair_lockstep = lp/checks/pair_lockstep.sh --rtl $(1) --out $(2) --seeds "$(LP_PAIR_SEEDS)" \
-                         --cycles $(LP_PAIR_CYCLES) --limit $(LP_PAIR_LIMIT_S) \
+                         --cycles $(LP_PAIR_CYCLES) --resets $(LP_PAIR_RESETS) --limit $(LP_PAIR_LIMIT_S) \
                          --command "$(call lp_pair_command,$(2))" $(addprefix rtl/,$(LP_PAIR_FILES))
 
 .PHONY: lp-pair-lockstep

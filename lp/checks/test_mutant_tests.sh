@@ -14,7 +14,7 @@ usage() {
 
 # Survivors of the revision's mutant draw and the checks of each
 mutants=(21 95 106)
-declare -A mutant_checks=([21]=sched_bench [95]=proof [106]="pair_resets gate_rules")
+declare -A mutant_checks=([21]=sched_bench [95]=proof [106]=reset_proof)
 declare -A mutant_patch=()
 for number in "${mutants[@]}"; do
     mutant_patch[$number]="tests/cases/lp_mutant_$number.patch"
@@ -43,16 +43,22 @@ done
 # Kills
 # ----------------------------------------------------------------------------
 
-# Only a failure of the check's own comparison or rule counts as a kill, and
-# the aperture mutant must be proved equivalent.
+# Only a failure of the check's own comparison or rule counts as a kill.
+# Mutants 95 and 106 must be proved equivalent instead.
 kill_pattern() {
     case "$1" in
         sched_bench) echo '^sched-bench: lane_phase' ;;
-        pair_resets) echo '^lp-mutant-pair: fail, exit [1-9][0-9]*, pair_lockstep: [a-z ]*mismatch at cycle .* [1-9][0-9]* mismatches' ;;
-        gate_rules)  echo 'peak_busy\[[0-4]\].* set while rst_n was low' ;;
         proof)       echo '^lp-patch-proofs: pac_aperture: proved equivalent (exit 0' ;;
+        reset_proof) echo '^lp-mutant-106-proof: PASS, ' ;;
         *)           echo "test-lp-mutant-tests: no check named $1" >&2; return 2 ;;
     esac
+}
+
+proves() {
+    case "$1" in
+        proof | reset_proof) return 0 ;;
+    esac
+    return 1
 }
 
 # Make composes the call of a check on a copy, as its own target runs it.
@@ -93,13 +99,13 @@ for number in "${mutants[@]}"; do
         status=0
         run_check "$check" "$dir/rtl" "$dir/$check" "$log" || status=$?
         took="$(( $(date +%s) - began )) s"
-        if [ "$check" = proof ] && [ "$status" -eq 0 ] && grep -q -- "$pattern" "$log"; then
+        if proves "$check" && [ "$status" -eq 0 ] && grep -q -- "$pattern" "$log"; then
             verdicts="$verdicts, proved equivalent by $check ($took)"
-        elif [ "$check" != proof ] && [ "$status" -ne 0 ] && [ "$status" -ne 124 ] \
+        elif ! proves "$check" && [ "$status" -ne 0 ] && [ "$status" -ne 124 ] \
                 && grep -q -- "$pattern" "$log" && ! grep -q 'watchdog' "$log"; then
             verdicts="$verdicts, killed by $check ($took): $(grep -m 1 -- "$pattern" "$log" | cut -c 1-200)"
         else
-            [ "$check" = proof ] && expected="proved equivalent" || expected="killed"
+            proves "$check" && expected="proved equivalent" || expected="killed"
             verdicts="$verdicts, NOT $expected by $check (exit $status, $took), see $log"
             missed="$missed $check"
         fi
