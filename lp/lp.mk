@@ -160,10 +160,11 @@ lp-check-idle-power: lp-sources
 lp-equiv: lp-sources
 	$(LP_MAKE) equiv-synth equiv-eco
 
-# Every check runs, and the target fails if any of them failed.
+# Every check runs, and the target fails if any of them failed. The pair
+# proof's own test takes about six minutes, so it runs here and not in CI.
 LP_CHECK_TARGETS := lp-check-floorplan lp-check-pin-table lp-check-clock-tree lp-check-hold-area \
                     lp-scan-shift-sim lp-check-idle-power lp-check-power-sources lp-fourstate lp-equiv \
-                    lp-gate-rules lp-assertions
+                    lp-gate-rules lp-assertions lp-pair-proof test-lp-pair-proof lp-mutant-106-proof
 
 .PHONY: lp-checks lp-signoff lp-views lp-test
 lp-checks:
@@ -200,6 +201,9 @@ include lp/patch_checks.mk
 # Tests of the mutants that survive the locked testbench.
 include lp/mutants.mk
 include lp/reset_proof.mk
+
+# The lane and picker pair proved against the frozen pair by induction.
+include lp/pair_proof.mk
 
 .PHONY: lp-patch-checks
 lp-patch-checks: lp-lockstep lp-pair-lockstep lp-patch-proofs lp-gate-rules lp-assertions

@@ -135,8 +135,9 @@ LP_PROOF_TIES       := pac_aperture:grant_clk=clk
 LP_PROOF_DROPS      := pac_update:active
 
 # The accumulators of the pair give the checker no answer within the budget,
-# so the lockstep runs stand for them. A unit without an answer is listed
-# and does not fail the target.
+# so lp/pair_proof.mk proves the pair with the relation between the resolved
+# sums and the carry-save pairs. A unit without an answer is listed and does
+# not fail the target.
 LP_PROOF_OPEN       := pac_lane_pair
 LP_PROOF_BUDGET_S   ?= 150
 
