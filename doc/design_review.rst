@@ -560,6 +560,9 @@ the RTL of the units whose gates were to be narrowed. P1 to P6 are serious,
 because each would let the revision miss its goal, its outline or the
 base's behaviour unseen.
 
+P10 to P13 were found on the signed-off revision, in its mutant tests, its
+module proofs, its run record and its check scripts.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 40 9 30 15
@@ -651,6 +654,53 @@ base's behaviour unseen.
        sign-off's port checks fail on a reset port without the limit.
      - the gate count of ``make lp-synth``, sign-off's sdc and constrained
        checks, run 14
+   * - P10
+     - Mutant 106 (a picker's ``value_valid`` without its reset) was called
+       killed, but the pair lockstep shows it only with a reset shorter than
+       a clock period, which the reset synchronizer never gives, and the gate
+       rules only while ``rst_n`` is low.
+     - minor
+     - The mutant is proved equivalent to the revision's picker at the
+       picker's ports under resets of at least 16 clock edges (Hearst-PAC
+       Interface Specification, section 5.3). ``busy`` is compared ORed with
+       the reset, since the block reads ``peak_busy`` only through enables
+       that OR in the reset. The two tests that needed a shorter reset are no
+       longer its test.
+     - ``make lp-mutant-106-proof`` and ``make test-lp-mutant-106-proof``
+       (CI), which finds the mutant when a reset may end before its first
+       edge, and ``make test-lp-mutant-tests`` (CI)
+   * - P11
+     - The module proof of the lane and picker pair gave no answer within
+       150 s, nor within 1,135 s of a longer run, so the resolved running
+       sums had lockstep runs but no proof.
+     - minor
+     - A proof by induction relates each resolved sum to the frozen
+       carry-save pair (sum plus carry modulo 2^25), each lag's start flag
+       to the frozen ``first_b``, and the picker's resolved half value to
+       the frozen add. It proves the pairs equal at every port from reset
+       in about 130 s, with z3 as the solver.
+     - ``make lp-pair-proof`` (CI and ``make signoff``) and
+       ``make test-lp-pair-proof`` (``make signoff``), which finds the wrong
+       lane patch apart in its state four steps after reset
+   * - P12
+     - Run 14 did not give the worst paths after routing, left 2,160 added
+       buffers untraced, and named two routed utilization figures.
+     - minor
+     - Run 14, section 6, gives the added cells by class and stage, the
+       hold buffers by unit and pin, the worst path of each mode, the
+       classes that can be avoided with their savings, and one utilization
+       figure, 54.2% on the signed-off layout. The hold buffers doubled
+       mainly on scan links between flops under different inferred gates.
+     - ``make lp-cell-classes`` and ``make lp-check-floorplan`` (CI)
+   * - P13
+     - The revision's patch checks and mutant tests were written as escaped
+       shell inside make recipes, which could not be read or run alone.
+     - minor
+     - The logic is in scripts under ``lp/checks``, and the makefiles hold
+       targets, inputs and calls. The outputs before and after were compared
+       line by line with no difference but the times.
+     - ``make lp-patch-checks``, ``make test-lp-patch-checks``,
+       ``make lp-mutant-tests`` and ``make test-lp-mutant-tests`` (CI)
 
 8. Checked without fault
 ========================
