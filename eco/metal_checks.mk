@@ -132,6 +132,7 @@ $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS), \
 
 SURVEY_TABLES     = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(1)/survey/$(mode)_$(corner).tsv))
 GRADE_SURVEY_DIR := build/pac_125/eco/after
+LP_SURVEY_DIR    := build/pac_lp/eco/after
 
 .PHONY: transition-survey
 transition-survey: $(call SURVEY_TABLES,$(ECO_DIR)/before) $(call SURVEY_TABLES,$(ECO_DIR)/after) \
@@ -139,4 +140,5 @@ transition-survey: $(call SURVEY_TABLES,$(ECO_DIR)/before) $(call SURVEY_TABLES,
 	python3 scripts/transition_table.py \
 	    --revision pac=$(ECO_DIR)/before/survey --revision pac_eco=$(ECO_DIR)/after/survey \
 	    --revision pac_eco_spares=$(SPARES_DIR)/survey --revision pac_metal_eco=$(METAL_DIR)/survey \
-	    $(if $(wildcard $(GRADE_SURVEY_DIR)/survey),--revision pac_125=$(GRADE_SURVEY_DIR)/survey)
+	    $(if $(wildcard $(GRADE_SURVEY_DIR)/survey),--revision pac_125=$(GRADE_SURVEY_DIR)/survey) \
+	    $(if $(wildcard $(LP_SURVEY_DIR)/survey),--revision pac_lp=$(LP_SURVEY_DIR)/survey)
