@@ -31,6 +31,7 @@ Run   Commit     Stage reached      WNS (ns)   TNS (ns)  Hold (ns)  Overflow    
 12    e69b3af    release 1.1 [7]    +0.25      0         +0.05      0 [6]        0      0.86 [7]      r12_release_1_1
 13    c687cde    release 1.2 [8]    +0.25      0         +0.05      0 [6]        0      0.87 [8]      r13_release_1_2
 14    7616d20    low-power [9]      +0.49      0         +0.09      0 [6]        0      0.79          r14_low_power
+15    292f763    release 1.3 [10]   +0.25      0         +0.05      0 [6]        0      0.79 [10]     r15_release_1_3
 ====  =========  =================  =========  ========  =========  ===========  =====  ============  ==================
 
 Notes:
@@ -66,3 +67,8 @@ Notes:
    the ECO and the grade are byte-identical to release 1.1.
 9. The low-power revision ``pac_lp``, signed off in a whole run with 10
    jobs after a first whole run had failed on the reset ports' constraints.
+10. The release run of the six revisions, each signed off with the release
+    bars: the five of release 1.2, byte-identical to it, and the low-power
+    revision, identical to its layout of run 14. Slack is the worst of the
+    six (grade's setup, ECO's hold), and area that of the low-power
+    revision.

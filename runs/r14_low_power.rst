@@ -130,7 +130,7 @@ Setup, hold                      +0.495 ns, +0.092 ns           +0.602 ns, +0.07
 Worst transition, data / clock   0.848 / 0.230 ns, ss           1.299 / 0.225 ns (limit 1.5)
 Register clock pins, tt          98.6 ps (limit 150)            97.5 ps
 Insertion, skew, ss              3.904 ns, 0.391 ns             3.910 ns, 0.435 ns
-Tree slew ss / tt / ff           0.237 / 0.136 / 0.097 ns       n/a
+Tree slew ss / tt / ff           0.230 / 0.140 / 0.102 ns       n/a
 Hold buffers                     1,435, 0.809% of cell area     0.395%
 Static drop VDD / VSS            0.29% / 0.26% (estimate)       0.28%
 Idle over busy                   2.6% (2.341 / 91.768 mW)       2.9%
