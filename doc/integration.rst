@@ -28,12 +28,14 @@ section 6 gives the views of each and what differs between them. A 125 MHz
 grade of the block, ``pac_125``, is a tape-out of its own with a slightly
 larger die; section 8 gives what differs for it. Release 1.1 holds all
 three. Release 1.2 adds the spares revision and the metal revision of
-section 6.1, and section 10 lists the releases.
+section 6.1, and release 1.3 the low-power revision ``pac_lp`` of section
+13. Section 10 lists the releases.
 
 Figures here are planned values, except the power and drop of section 4.2,
-the grade's figures in section 8 and the figures of section 9, which are
-measured. The measured figures of every revision in release 1.2 are given
-in section 9.4, and the figures of each run with the runs.
+the grade's figures in section 8, the figures of section 9 and those of the
+low-power revision in section 13, which are measured. The measured figures
+of every revision in release 1.3 are given in section 9.4, and the figures
+of each run with the runs.
 
 1. Pins
 =======
@@ -434,6 +436,18 @@ and the metal revision's (``build/pac/metal_eco/views/``, from
 Each holds the files of section 6.6 under the same names, and the
 abstracts of both match the base's but for the pins' antenna areas.
 
+6.8 Views of release 1.3
+------------------------
+
+Release 1.3 hands off six sets of views, one for each revision, each
+written and read back by ``make views`` in the release run from commit
+292f763. The five sets of release 1.2 are built from layouts that are
+byte-identical to those of release 1.2. The new set is the low-power
+revision's (``build/pac_lp/eco/views/``, from
+``build/pac_lp/eco/6_finish.odb``, with ``constraints/pac_lp_func.sdc`` and
+``constraints/pac_lp_shift.sdc``), which holds the files of section 6.6
+under the same names (section 13.4).
+
 7. Sign-off
 ===========
 
@@ -572,30 +586,31 @@ sign-off and its project checks after the base's and the ECO's.
 9.1 Clock tree and power of each revision
 -----------------------------------------
 
-The clock tree and the power of the three revisions are compared below.
+The clock tree and the power of four revisions are compared below.
 Insertion and skew are those of the project's clock-tree check over every
 sink of ``clk``, the SRAM clock pins included, to which the limits apply.
 The sign-off command's figures over the registers alone follow on their own
 lines. The figures come from the release run of release 1.1 at commit
 e69b3af (run 12), which gave those of release 1.0 for the base and the ECO
 and those of run 11 for the grade, and the release run of release 1.2 at
-commit c687cde (run 13) gave them again. The spares and the metal change
-follow in section 9.2. The grade's power is measured with
-``clk`` at 8 ns.
+commit c687cde (run 13) gave them again. The low-power revision's come
+from the release run of release 1.3 at commit 292f763 (run 15). The spares
+and the metal change follow in section 9.2. The grade's power is measured
+with ``clk`` at 8 ns.
 
-==============================================  =========  =========  =========  =========
-Figure                                          Limit      Base       ECO        Grade
-==============================================  =========  =========  =========  =========
-Clock insertion, every sink, ss                 4.5 ns     3.910 ns   4.063 ns   3.807 ns
-Clock skew, every sink, ss                      0.6 ns     0.435 ns   0.447 ns   0.342 ns
-Clock insertion, registers, ss (sign-off)                  3.881 ns   3.877 ns   3.693 ns
-Clock skew, registers, ss (sign-off)                       0.378 ns   0.382 ns   0.395 ns
-Clock pin slew, tt (sign-off)                   150 ps     97.5 ps    97.5 ps    100.3 ps
-Power, full load, tt (sign-off)                            177.0 mW   177.0 mW   223.4 mW
-Standard-cell power, busy, tt                              120.9 mW   119.5 mW   152.8 mW
-Standard-cell power, idle, tt                              3.51 mW    3.49 mW    4.09 mW
-Idle over busy standard-cell power              15%        2.9%       2.9%       2.7%
-==============================================  =========  =========  =========  =========
+==============================================  =========  =========  =========  =========  =========
+Figure                                          Limit      Base       ECO        Grade      pac_lp
+==============================================  =========  =========  =========  =========  =========
+Clock insertion, every sink, ss                 4.5 ns     3.910 ns   4.063 ns   3.807 ns   3.904 ns
+Clock skew, every sink, ss                      0.6 ns     0.435 ns   0.447 ns   0.342 ns   0.391 ns
+Clock insertion, registers, ss (sign-off)                  3.881 ns   3.877 ns   3.693 ns   3.722 ns
+Clock skew, registers, ss (sign-off)                       0.378 ns   0.382 ns   0.395 ns   0.373 ns
+Clock pin slew, tt (sign-off)                   150 ps     97.5 ps    97.5 ps    100.3 ps   98.6 ps
+Power, full load, tt (sign-off)                            177.0 mW   177.0 mW   223.4 mW   148.2 mW
+Standard-cell power, busy, tt                              120.9 mW   119.5 mW   152.8 mW   91.8 mW
+Standard-cell power, idle, tt                              3.51 mW    3.49 mW    4.09 mW    2.34 mW
+Idle over busy standard-cell power              15%        2.9%       2.9%       2.7%       2.6%
+==============================================  =========  =========  =========  =========  =========
 
 The base's clock-tree check reads the layout's own extraction at every
 corner, and the ECO's and the grade's read each corner's extraction by
@@ -667,6 +682,7 @@ Run                                                    Commit   Jobs           W
 ``make signoff``, base, ECO and grade                  5d93d79  10             94 min         19 to 22 min of DRC in each
 ``make release``, release 1.1                          e69b3af  10             87 min         18 to 19 min each
 ``make release``, release 1.2                          c687cde  10             132 min        16 to 22 min each, five
+``make release``, release 1.3                          292f763  10             147 min        14 to 16 min each, six
 Grade's whole sign-off with ``--record``               9bde793  10                            24 min
 Grade's whole sign-off                                 13646fd  10                            22 min
 ``.ci/run``                                            63537bc  8              25 min         8 min of it for the grade
@@ -675,17 +691,20 @@ Grade's whole sign-off                                 13646fd  10              
 Low-power revision's whole sign-off with ``--record``  7616d20  10                            19 min, in the project's checkout
 ``.ci/run``                                            0a8264a  8              25 min         77 steps, 15 of them for the
                                                                                               low-power revision beside the rest
+``.ci/run``                                            e230931  8              28 min         80 steps, beside a release run
 =====================================================  =======  =============  =============  ==============================
 
-9.4 Targets of release 1.2
+9.4 Targets of release 1.3
 --------------------------
 
 The targets of each revision and the figures measured against them are
 listed in this section. Every figure comes from the release run of release
-1.2 at commit c687cde (runs/r13_release_1_2.rst) unless the Run column names
-another run. Figures that rest on the SRAM's typical-only view (power, drop,
-timing of paths at the SRAMs) are estimates. The verdicts of the five
-sign-off runs are given in section 10.2.
+1.3 at commit 292f763 (runs/r15_release_1_3.rst) unless the Run column
+names another run. That run gave every figure of the first five revisions
+that the release run of release 1.2 gave. Figures that rest on the SRAM's
+typical-only view (power, drop, timing of paths at the SRAMs) are
+estimates. The verdicts of the six sign-off runs are given in section
+10.2.
 
 The base is the current stepping's revision, signed off by
 ``signoff/pac.toml`` with 30 checks. Its targets and figures are listed
@@ -694,26 +713,26 @@ below.
 ================================================  =====================================  ======================================  =======================================
 Target                                            Limit                                  Measured                                Run
 ================================================  =====================================  ======================================  =======================================
-Setup slack, both modes, all corners              >= 0                                   +0.602 ns (ss_100C_1v60)                release 1.2
-Hold slack, both modes, all corners               >= 0                                   +0.072 ns (ff_n40C_1v95)                release 1.2
-Maximum transition, worst cell pin, data / clock  1.5 ns                                 1.299 / 0.225 ns, both at ss_100C_1v60  release 1.2, ``make transition-survey``
-Clock insertion and skew, every sink of clk, ss   <= 4.5 ns, <= 0.6 ns                   3.910 ns, 0.435 ns                      release 1.2, clock-tree check
-Line interval beyond 12,100/L                     <= 1,475 cycles                        1,056                                   release 1.2
-Latency beyond 12,100/L                           <= 375 cycles                          285                                     release 1.2
-Hold-buffer area                                  < 2%                                   0.395%                                  release 1.2
-Static drop per rail (estimate)                   <= 3%                                  0.28% (5.1 mV)                          release 1.2
-Power, full load, tt (estimate)                                                          177.0 mW                                release 1.2
-Idle over busy standard-cell power                <= 15%                                 2.9%                                    release 1.2, idle-power check
-Utilization, routed (plan's definition)           55% +/- 1                              54.4%                                   release 1.2
-Region density                                    <= 65%                                 61.0% at most                           release 1.2
-Die area                                          4.72 to 4.81 mm2                       4.764 mm2 (1,785.26 x 2,668.32 um)      release 1.2
-Router DRC, antennas, DRC deck, LVS               clean                                  clean                                   release 1.2
-Bench on RTL, gate-level simulation               pass                                   11 runs, 22 of 22                       release 1.2
-Coverage                                          90%                                    pass                                    release 1.2
-Mutants, all modules / control                    85%, 70%                               28 of 30, 18 of 20                      release 1.2
-Equivalence to RTL                                proved                                 synthesized and routed                  release 1.2
-Scan shift through every chain                    pass                                   14 chains, 15,460 flops                 release 1.2
-Cells as placed                                   ceiling 140,000, planned about 70,000  71,191                                  release 1.2
+Setup slack, both modes, all corners              >= 0                                   +0.602 ns (ss_100C_1v60)                release 1.3
+Hold slack, both modes, all corners               >= 0                                   +0.072 ns (ff_n40C_1v95)                release 1.3
+Maximum transition, worst cell pin, data / clock  1.5 ns                                 1.299 / 0.225 ns, both at ss_100C_1v60  release 1.3, ``make transition-survey``
+Clock insertion and skew, every sink of clk, ss   <= 4.5 ns, <= 0.6 ns                   3.910 ns, 0.435 ns                      release 1.3, clock-tree check
+Line interval beyond 12,100/L                     <= 1,475 cycles                        1,056                                   release 1.3
+Latency beyond 12,100/L                           <= 375 cycles                          285                                     release 1.3
+Hold-buffer area                                  < 2%                                   0.395%                                  release 1.3
+Static drop per rail (estimate)                   <= 3%                                  0.28% (5.1 mV)                          release 1.3
+Power, full load, tt (estimate)                                                          177.0 mW                                release 1.3
+Idle over busy standard-cell power                <= 15%                                 2.9%                                    release 1.3, idle-power check
+Utilization, routed (plan's definition)           55% +/- 1                              54.4%                                   release 1.3
+Region density                                    <= 65%                                 61.0% at most                           release 1.3
+Die area                                          4.72 to 4.81 mm2                       4.764 mm2 (1,785.26 x 2,668.32 um)      release 1.3
+Router DRC, antennas, DRC deck, LVS               clean                                  clean                                   release 1.3
+Bench on RTL, gate-level simulation               pass                                   11 runs, 22 of 22                       release 1.3
+Coverage                                          90%                                    pass                                    release 1.3
+Mutants, all modules / control                    85%, 70%                               28 of 30, 18 of 20                      release 1.3
+Equivalence to RTL                                proved                                 synthesized and routed                  release 1.3
+Scan shift through every chain                    pass                                   14 chains, 15,460 flops                 release 1.3
+Cells as placed                                   ceiling 140,000, planned about 70,000  71,191                                  release 1.3
 ================================================  =====================================  ======================================  =======================================
 
 The ECO is the next stepping's revision, signed off by
@@ -723,18 +742,18 @@ below.
 ==================================================  ====================  ======================================  =======================================
 Target                                              Limit                 Measured                                Run
 ==================================================  ====================  ======================================  =======================================
-Setup slack, both modes, all corners                >= 0                  +0.606 ns                               release 1.2
-Hold slack with 0.06 ns uncertainty                 >= 0                  +0.049 ns (ff_n40C_1v95)                release 1.2
-Maximum transition, worst cell pin, data / clock    1.0 ns                0.949 / 0.251 ns, both at ss_100C_1v60  release 1.2, ``make transition-survey``
-Clock insertion and skew, every sink of clk, ss     <= 4.5 ns, <= 0.6 ns  4.063 ns, 0.447 ns                      release 1.2, clock-tree check
-Clock-tree slew at every pin of the tree            <= 1.0 ns             0.251 ns (ss)                           release 1.2
-Changed standard-cell instances                     <= 4%                 126 of 70,955 (0.178%)                  release 1.2
-Hold-buffer area                                    < 2%                  0.395%                                  release 1.2
-Ports, pins, outline, logic, clock tree, placement  unchanged             unchanged, 126 cells added              release 1.2
-Static drop per rail (estimate)                     <= 3%                 0.28% (5.1 mV)                          release 1.2
-Power, full load, tt (estimate)                                           177.0 mW                                release 1.2
+Setup slack, both modes, all corners                >= 0                  +0.606 ns                               release 1.3
+Hold slack with 0.06 ns uncertainty                 >= 0                  +0.049 ns (ff_n40C_1v95)                release 1.3
+Maximum transition, worst cell pin, data / clock    1.0 ns                0.949 / 0.251 ns, both at ss_100C_1v60  release 1.3, ``make transition-survey``
+Clock insertion and skew, every sink of clk, ss     <= 4.5 ns, <= 0.6 ns  4.063 ns, 0.447 ns                      release 1.3, clock-tree check
+Clock-tree slew at every pin of the tree            <= 1.0 ns             0.251 ns (ss)                           release 1.3
+Changed standard-cell instances                     <= 4%                 126 of 70,955 (0.178%)                  release 1.3
+Hold-buffer area                                    < 2%                  0.395%                                  release 1.3
+Ports, pins, outline, logic, clock tree, placement  unchanged             unchanged, 126 cells added              release 1.3
+Static drop per rail (estimate)                     <= 3%                 0.28% (5.1 mV)                          release 1.3
+Power, full load, tt (estimate)                                           177.0 mW                                release 1.3
 Idle over busy standard-cell power                  <= 15%                2.9%                                    run 10 at 01b9556
-Equivalence of the ECO netlist to the RTL           proved                proved                                  release 1.2
+Equivalence of the ECO netlist to the RTL           proved                proved                                  release 1.3
 ==================================================  ====================  ======================================  =======================================
 
 The spares revision is the ECO's layout with 48 groups of 14 spare cells in
@@ -747,15 +766,15 @@ targets and figures are listed below.
 =================================================  =====================  ======================================  =======================================
 Target                                             Limit                  Measured                                Run
 =================================================  =====================  ======================================  =======================================
-Setup / hold slack, hold with 0.06 ns uncertainty  >= 0                   +0.606 ns (ss) / +0.050 ns (ff)         release 1.2
-Maximum transition, worst cell pin, data / clock   1.0 ns                 0.949 / 0.251 ns, both at ss_100C_1v60  release 1.2, ``make transition-survey``
-Clock insertion and skew, every sink of clk, ss    <= 4.5 ns, <= 0.6 ns   4.064 ns, 0.444 ns                      release 1.2, clock-tree check
-Spares                                             about 1% of instances  48 groups, 672 cells, 6,486 um2         release 1.2, spares check
-ECO cells and spares against the base              <= 4%                  798 of 70,955 (1.125%)                  release 1.2
-Frozen against the ECO but for ``spare_*``         unchanged              unchanged                               release 1.2
-Hold-buffer area                                   < 2%                   0.392%                                  release 1.2
-Static drop per rail (estimate)                    <= 3%                  0.28%                                   release 1.2
-Power, full load, tt (estimate)                                           177.0 mW                                release 1.2
+Setup / hold slack, hold with 0.06 ns uncertainty  >= 0                   +0.606 ns (ss) / +0.050 ns (ff)         release 1.3
+Maximum transition, worst cell pin, data / clock   1.0 ns                 0.949 / 0.251 ns, both at ss_100C_1v60  release 1.3, ``make transition-survey``
+Clock insertion and skew, every sink of clk, ss    <= 4.5 ns, <= 0.6 ns   4.064 ns, 0.444 ns                      release 1.3, clock-tree check
+Spares                                             about 1% of instances  48 groups, 672 cells, 6,486 um2         release 1.3, spares check
+ECO cells and spares against the base              <= 4%                  798 of 70,955 (1.125%)                  release 1.3
+Frozen against the ECO but for ``spare_*``         unchanged              unchanged                               release 1.3
+Hold-buffer area                                   < 2%                   0.392%                                  release 1.3
+Static drop per rail (estimate)                    <= 3%                  0.28%                                   release 1.3
+Power, full load, tt (estimate)                                           177.0 mW                                release 1.3
 =================================================  =====================  ======================================  =======================================
 
 The metal revision adds STATUS bit 4 REJECTED and reads ID version 0x02
@@ -767,14 +786,14 @@ Plan, section 8.3), and is signed off by ``signoff/pac_metal_eco.toml`` with
 =================================================  ====================  ======================================  =======================================
 Target                                             Limit                 Measured                                Run
 =================================================  ====================  ======================================  =======================================
-Setup / hold slack, hold with 0.06 ns uncertainty  >= 0                  +0.606 ns (ss) / +0.050 ns (ff)         release 1.2
-Maximum transition, worst cell pin, data / clock   1.0 ns                0.949 / 0.251 ns, both at ss_100C_1v60  release 1.2, ``make transition-survey``
-Clock insertion and skew with the new sink, ss     <= 4.5 ns, <= 0.6 ns  4.064 ns, 0.444 ns                      release 1.2, clock-tree check
-Spares used, nets changed, wire added                                    11, 26, 1,157.6 um                      release 1.2, change check
-Cells, fill, met5 and via4                         unchanged             unchanged                               release 1.2
-Scan shift through every chain                     pass                  14 chains, 15,461 flops                 release 1.2
-Bench, coverage, mutants on the patched RTL        pass, 90%, 85% / 70%  11 runs, pass, 27 of 30 / 18 of 20      release 1.2
-Equivalence to the patched RTL                     proved                resynthesized and changed netlists      release 1.2
+Setup / hold slack, hold with 0.06 ns uncertainty  >= 0                  +0.606 ns (ss) / +0.050 ns (ff)         release 1.3
+Maximum transition, worst cell pin, data / clock   1.0 ns                0.949 / 0.251 ns, both at ss_100C_1v60  release 1.3, ``make transition-survey``
+Clock insertion and skew with the new sink, ss     <= 4.5 ns, <= 0.6 ns  4.064 ns, 0.444 ns                      release 1.3, clock-tree check
+Spares used, nets changed, wire added                                    11, 26, 1,157.6 um                      release 1.3, change check
+Cells, fill, met5 and via4                         unchanged             unchanged                               release 1.3
+Scan shift through every chain                     pass                  14 chains, 15,461 flops                 release 1.3
+Bench, coverage, mutants on the patched RTL        pass, 90%, 85% / 70%  11 runs, pass, 27 of 30 / 18 of 20      release 1.3
+Equivalence to the patched RTL                     proved                resynthesized and changed netlists      release 1.3
 =================================================  ====================  ======================================  =======================================
 
 The grade runs the same RTL with ``clk`` at 8.0 ns and the next stepping's
@@ -785,25 +804,56 @@ figures are listed below.
 ================================================  ==============================================  ======================================  =======================================
 Target                                            Limit                                           Measured                                Run
 ================================================  ==============================================  ======================================  =======================================
-Setup slack, both modes, all corners              >= 0                                            +0.252 ns (ss_100C_1v60)                release 1.2
-Hold slack with 0.06 ns uncertainty               >= 0                                            +0.062 ns (ff_n40C_1v95)                release 1.2
-Maximum transition, worst cell pin, data / clock  1.0 ns                                          0.850 / 0.249 ns, both at ss_100C_1v60  release 1.2, ``make transition-survey``
-Clock insertion and skew, every sink of clk, ss   <= 4.5 ns, <= 0.6 ns                            3.807 ns, 0.342 ns                      release 1.2, clock-tree check
-Clock-tree slew, ss / tt / ff                     <= 1.0 ns                                       0.249 / 0.145 / 0.100 ns                release 1.2, clock-tree check
-Line interval and latency beyond 12,100/L         <= 1,475, <= 375 cycles                         1,056 and 285                           release 1.2
-Hold-buffer area                                  < 2%                                            0.369%                                  release 1.2
-Static drop per rail (estimate)                   <= 3%                                           0.34% (6.09 mV)                         release 1.2
-Power, full load, tt (estimate)                                                                   223.4 mW                                release 1.2
-Idle over busy standard-cell power                <= 15%                                          2.7%                                    release 1.2, idle-power check
-Utilization, routed (plan's definition)           55% +/- 1                                       55.3%                                   release 1.2
-Region density                                    <= 65%                                          62.9% at most                           release 1.2
-Die area                                          4.76 to 4.82 mm2                                4.780 mm2 (1,787.56 x 2,673.76 um)      release 1.2
-Pin edges and order                               the base's                                      the base's                              release 1.2
-Router DRC, antennas, DRC deck, LVS               clean                                           clean                                   release 1.2
-Mutants, all modules / control                    85%, 70%                                        28 of 30, 18 of 20                      release 1.2
-Equivalence to RTL                                proved                                          synthesized and final                   release 1.2
-Scan shift, four-state simulation, gate rules     pass                                            pass                                    release 1.2
-Cells, synthesized / as placed                    ceiling 140,000, planned about 59,000 / 70,000  61,277 / 75,565                         release 1.2
+Setup slack, both modes, all corners              >= 0                                            +0.252 ns (ss_100C_1v60)                release 1.3
+Hold slack with 0.06 ns uncertainty               >= 0                                            +0.062 ns (ff_n40C_1v95)                release 1.3
+Maximum transition, worst cell pin, data / clock  1.0 ns                                          0.850 / 0.249 ns, both at ss_100C_1v60  release 1.3, ``make transition-survey``
+Clock insertion and skew, every sink of clk, ss   <= 4.5 ns, <= 0.6 ns                            3.807 ns, 0.342 ns                      release 1.3, clock-tree check
+Clock-tree slew, ss / tt / ff                     <= 1.0 ns                                       0.249 / 0.145 / 0.100 ns                release 1.3, clock-tree check
+Line interval and latency beyond 12,100/L         <= 1,475, <= 375 cycles                         1,056 and 285                           release 1.3
+Hold-buffer area                                  < 2%                                            0.369%                                  release 1.3
+Static drop per rail (estimate)                   <= 3%                                           0.34% (6.09 mV)                         release 1.3
+Power, full load, tt (estimate)                                                                   223.4 mW                                release 1.3
+Idle over busy standard-cell power                <= 15%                                          2.7%                                    release 1.3, idle-power check
+Utilization, routed (plan's definition)           55% +/- 1                                       55.3%                                   release 1.3
+Region density                                    <= 65%                                          62.9% at most                           release 1.3
+Die area                                          4.76 to 4.82 mm2                                4.780 mm2 (1,787.56 x 2,673.76 um)      release 1.3
+Pin edges and order                               the base's                                      the base's                              release 1.3
+Router DRC, antennas, DRC deck, LVS               clean                                           clean                                   release 1.3
+Mutants, all modules / control                    85%, 70%                                        28 of 30, 18 of 20                      release 1.3
+Equivalence to RTL                                proved                                          synthesized and final                   release 1.3
+Scan shift, four-state simulation, gate rules     pass                                            pass                                    release 1.3
+Cells, synthesized / as placed                    ceiling 140,000, planned about 59,000 / 70,000  61,277 / 75,565                         release 1.3
+================================================  ==============================================  ======================================  =======================================
+
+The low-power revision runs the patched RTL of the Hearst-PAC Design Plan,
+section 9, with the next stepping's guard band, in an outline of its own
+(section 13, runs/r14_low_power.rst). It is signed off by
+``signoff/pac_lp.toml`` with 31 checks. Its targets and figures are
+listed below.
+
+================================================  ==============================================  ======================================  =======================================
+Target                                            Limit                                           Measured                                Run
+================================================  ==============================================  ======================================  =======================================
+Standard-cell power, whole workload, tt           <= 95 mW                                        87.202 mW (estimate)                    release 1.3
+Setup slack, both modes, all corners              >= 0                                            +0.495 ns (ss_100C_1v60)                release 1.3
+Hold slack with 0.06 ns uncertainty               >= 0                                            +0.092 ns (ff_n40C_1v95)                release 1.3
+Maximum transition, worst cell pin, data / clock  1.0 ns                                          0.848 / 0.230 ns, both at ss_100C_1v60  release 1.3, ``make transition-survey``
+Clock insertion and skew, every sink of clk, ss   <= 4.5 ns, <= 0.6 ns                            3.904 ns, 0.391 ns                      release 1.3, clock-tree check
+Register clock pin slew, tt (sign-off)            <= 150 ps                                       98.6 ps                                 release 1.3
+Line interval and latency beyond 12,100/L         <= 1,475, <= 375 cycles                         1,056 and 285                           release 1.3
+Hold-buffer area                                  < 2%                                            0.809%                                  release 1.3
+Static drop per rail (estimate)                   <= 3%                                           0.29% (5.26 mV)                         release 1.3
+Power, full load, tt (estimate)                                                                   148.2 mW                                release 1.3
+Idle over busy standard-cell power                <= 15%                                          2.6%                                    release 1.3, idle-power check
+Utilization, routed (plan's definition)           55% +/- 1                                       54.2%                                   release 1.3, floorplan check
+Die area                                          4.59 to 4.65 mm2                                4.645 mm2 (1,762.26 x 2,635.68 um)      release 1.3
+Pin edges and order                               the base's                                      the base's                              release 1.3
+Router DRC, antennas, DRC deck, LVS               clean                                           clean                                   release 1.3
+Mutants, all modules / control                    85%, 70%                                        29 of 30, 18 of 20                      release 1.3
+Equivalence to the patched RTL                    proved                                          synthesized and final                   release 1.3
+Lane and picker pair against the frozen pair      proved                                          proved by induction                     release 1.3, ``make lp-pair-proof``
+Scan shift, four-state simulation, gate rules     pass                                            14 chains, 13,345 flops; pass; pass     release 1.3
+Cells, synthesized / as placed                    ceiling 140,000, planned about 59,000 / 70,000  56,529 / 70,337                         release 1.3
 ================================================  ==============================================  ======================================  =======================================
 
 9.5 Worst transitions
@@ -829,13 +879,40 @@ signs off the revisions listed below.
 =======  =======  =============================================================================
 Release  Commit   Revisions
 =======  =======  =============================================================================
+1.3      292f763  base, ECO, ECO with spares (next stepping's tape-out database), metal change,
+                  125 MHz grade, low-power revision
 1.2      c687cde  base, ECO, ECO with spares (next stepping's tape-out database), metal change,
                   125 MHz grade
 1.1      e69b3af  base, ECO, 125 MHz grade
 1.0      01b9556  base, ECO
 =======  =======  =============================================================================
 
-10.2 Release 1.2
+10.2 Release 1.3
+----------------
+
+``make release`` was run once from a clean clone of commit 292f763 beside
+the project's checkout, so that the lock check compared the locked files,
+with an empty HOME and the default of 10 jobs. It rebuilt the six
+revisions, ran the whole sign-off of each with the release bars and the
+project's checks of each, and wrote and read back the hand-off views of all
+six (section 6.8). It ended with every part passing in 147 minutes. The
+five revisions of release 1.2 build byte-identical to it, and ``pac_lp``
+builds identical to its signed-off layout (runs/r15_release_1_3.rst,
+section 4). Excerpts of the reports are in runs/signoff/release13_*_excerpt.txt.
+The verdicts are listed below.
+
+===============  ===============================  ============  ==========================================
+Revision         Sign-off configuration           Verdict       Checks
+===============  ===============================  ============  ==========================================
+Base             ``signoff/pac.toml``             SIGNOFF PASS  30
+ECO              ``signoff/pac_eco.toml``         SIGNOFF PASS  31, frozen included
+ECO with spares  ``signoff/pac_eco_spares.toml``  SIGNOFF PASS  31, frozen included
+Metal change     ``signoff/pac_metal_eco.toml``   SIGNOFF PASS  31, frozen included
+125 MHz grade    ``signoff/pac_125.toml``         SIGNOFF PASS  31, frozen and die goal included
+Low-power        ``signoff/pac_lp.toml``          SIGNOFF PASS  31, frozen, power and die goals included
+===============  ===============================  ============  ==========================================
+
+10.3 Release 1.2
 ----------------
 
 ``make release`` was run once from a clean clone of commit c687cde beside
@@ -878,6 +955,7 @@ Command                          What it does
 ``make lp-final``                the low-power revision, routed and closed, under ``build/pac_lp``
 ``make lp-checks``               the low-power revision's project checks
 ``make lp-patch-checks``         its lockstep runs, module proofs, gate rules and assertions
+``make lp-pair-proof``           its lane and picker pair proved against the frozen pair
 ``make lp-power-breakdown``      its power by unit and group against the base's
 ``make views``                   the hand-off views of all six, written and read back
 ``make transition-survey``       the worst transition of the cells' pins in each revision
@@ -896,7 +974,7 @@ sign-off runs take ``SIGNOFF_CORES`` jobs, 10 by default (for example
 12. Open items
 ==============
 
-Every revision of release 1.2 is signed off, and nothing stands in
+Every revision of release 1.3 is signed off, and nothing stands in
 ``signoff/pending`` or ``tb/pending``. The points below remain open.
 
 - Power, static drop and the timing of paths into and out of the SRAMs
@@ -926,17 +1004,27 @@ Every revision of release 1.2 is signed off, and nothing stands in
 - At five lanes the latency depends on the history since reset (2,703 to
   2,706 cycles), as the Hearst-PAC Interface Specification, section 2.7,
   states.
-- The low-power revision is signed off but in no release yet, and its
-  hand-off views were not written. Its die is not yet a locked goal.
-- Its utilization is 54.2%, 0.8 point from the lower bound, because the
-  floorplan script places no macro rows for the cores where 55% falls
-  (runs/r14_low_power.rst, section 2).
-- Its lane and picker pair gives no answer in the module proof, and its
-  top level is not equivalent to the base's at its own ports by design,
-  so the lockstep runs stand for both.
-- Three mutants survive its locked testbench: 21, 95 and 106. Its own
-  tests kill 21 and 106 and prove 95 equivalent
-  (runs/r14_low_power.rst, section 6).
+- The low-power revision's utilization is 54.2% on its signed-off layout,
+  0.8 point from the lower bound, because the floorplan script places no
+  macro rows for the cores where 55% falls (runs/r14_low_power.rst,
+  sections 2 and 6.6).
+- Its top level is not equivalent to the base's at its own ports by design,
+  since its table-bank clock differs, so the block lockstep runs stand for
+  it. Its lane and picker pair is proved equal to the frozen pair by
+  induction with the open formal tools (``make lp-pair-proof``), and the
+  proof is of the RTL, so the netlists rest on the block's own equivalence
+  proofs.
+- Its hold buffers take 0.809% of the cell area, twice the base's, mainly
+  on scan links between flops under different inferred clock gates. Chains
+  ordered by clock gate would save about 650 of them (runs/r14_low_power.rst,
+  section 6.5, an estimate with no layout run).
+- Three mutants survive its locked testbench: 21, 95 and 106. The
+  scheduler's bench kills 21, and proofs show 95 equivalent at the
+  aperture's ports and 106 equivalent at the picker's ports under resets of
+  at least 16 clock edges, the minimum of the Hearst-PAC Interface
+  Specification, section 5.3. No test with allowed stimulus kills
+  106, because the first clock edge under reset clears the flag that lost
+  its reset (``make test-lp-mutant-tests``).
 
 13. Low-power revision
 ======================
@@ -948,8 +1036,10 @@ The low-power revision ``pac_lp`` has the base's function, cycle timing at
 every port, ports, pin edges and pin order, clocks, port delays, scan
 chains and resets, so sections 1 to 3 and 5 hold for it. It carries the
 next stepping's guard band, and its outline, cells and wires are its own.
-The figures below come from its whole sign-off run at commit 7616d20 and
-``make lp-checks`` on the same layout (runs/r14_low_power.rst).
+The figures below come from the release run of release 1.3 at commit
+292f763 and its ``make lp-checks`` (runs/r15_release_1_3.rst), which gave
+the figures of the revision's first sign-off at commit 7616d20 again
+(runs/r14_low_power.rst).
 
 ===============================  =========================  ============================================
 Item                             Base                       pac_lp
@@ -1001,8 +1091,12 @@ Standard cells, busy window                   120.9 mW    91.8 mW
 Standard cells, idle with the clock running   3.509 mW    2.341 mW
 ============================================  ==========  ==========
 
-The static drop at the strap ends, fed at the points of
-``signoff/pac_lp.sources.toml``, is 0.29% on ``VDD`` and 0.26% on ``VSS``.
+The chip joins the supply at both ends of every met5 strap, as in the
+base. The revision's shorter core holds 48 straps of each rail at the
+base's pitch of 54.4 um, so ``signoff/pac_lp.sources.toml``, written from
+its routed layout, lists 96 feed points on ``VDD`` and 96 on ``VSS``,
+against 96 and 98 in the base. The static drop at the strap ends is 0.29%
+on ``VDD`` and 0.26% on ``VSS``.
 
 13.4 Views
 ----------
@@ -1021,5 +1115,7 @@ same sessions, one corner each. They are read back by the checks of section
 The configuration is ``signoff/pac_lp.toml``. It includes the locked
 targets in ``signoff/pac_lp.limits.toml`` and the feed points in
 ``signoff/pac_lp.sources.toml``, and compares the revision's ports and pin
-order with the base's routed DEF. ``make signoff`` builds the revision and
-runs its whole sign-off and its project checks after the grade's.
+order with the base's routed DEF. Its die is a locked goal of 4,590,000 to
+4,650,000 um2, and its standard-cell power over the workload a goal of at
+most 95 mW. ``make signoff`` builds the revision and runs its whole
+sign-off and its project checks after the grade's.

@@ -22,45 +22,43 @@ sky130hd with ten 512x32 SRAMs. It is built in the revisions below.
 
 ## Targets and measured figures
 
-Every figure of the first five revisions comes from the release run of
-release 1.2 at commit c687cde (runs/r13_release_1_2.rst) unless its cell
-names another run. The figures of `pac_lp` come from its whole sign-off
-run at commit 7616d20 and its project checks on the same layout
-(runs/r14_low_power.rst), where the whole-workload power is read from 0 to
-the testbench's `idle_end_ns`, the window of its goal. Figures that
-rest on the SRAM's typical-only view (power, drop, timing of paths at the
-SRAMs) are estimates. All revisions but the base carry the next stepping's
-guard band of 0.06 ns hold uncertainty and 1.0 ns maximum transition, where
-the base has 0.04 ns and 1.5 ns. A limit in parentheses holds for its own
-cell, and a dash marks a figure not reported for that revision. The
-figures of each revision in full are in the Hearst-PAC Integration Notes,
-section 9.
+Every figure comes from the release run of release 1.3 at commit 292f763
+(runs/r15_release_1_3.rst) and from `make transition-survey` on its
+layouts. The whole-workload power of `pac_lp` is read from 0 to the
+testbench's `idle_end_ns`, the window of its goal, where the base's
+standard cells take 112.45 mW (runs/r14_low_power.rst, section 3). Figures
+that rest on the SRAM's typical-only view (power, drop, timing of paths at
+the SRAMs) are estimates. All revisions but the base carry the next
+stepping's guard band of 0.06 ns hold uncertainty and 1.0 ns maximum
+transition, where the base has 0.04 ns and 1.5 ns. A limit in parentheses
+holds for its own cell, and a dash marks a figure not reported for that
+revision. The figures of each revision in full are in the Hearst-PAC
+Integration Notes, section 9.
 
 | Target | Limit | pac | pac_eco | pac_eco_spares | pac_metal_eco | pac_125 | pac_lp |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict, checks | SIGNOFF PASS | PASS, 30 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 30 |
+| Sign-off verdict, checks | SIGNOFF PASS | PASS, 30 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 |
 | Setup slack | >= 0 | +0.602 ns | +0.606 ns | +0.606 ns | +0.606 ns | +0.252 ns | +0.495 ns |
 | Hold slack, ff | >= 0 | +0.072 ns | +0.049 ns | +0.050 ns | +0.050 ns | +0.062 ns | +0.092 ns |
 | Worst transition, data / clock, ss | | 1.299 / 0.225 ns (1.5) | 0.949 / 0.251 ns (1.0) | 0.949 / 0.251 ns (1.0) | 0.949 / 0.251 ns (1.0) | 0.850 / 0.249 ns (1.0) | 0.848 / 0.230 ns (1.0) |
 | Clock insertion / skew, ss | <= 4.5 / 0.6 ns | 3.910 / 0.435 ns | 4.063 / 0.447 ns | 4.064 / 0.444 ns | 4.064 / 0.444 ns | 3.807 / 0.342 ns | 3.904 / 0.391 ns |
 | Line interval / latency beyond 12,100/L | <= 1,475 / 375 cycles | 1,056 / 285 | - | - | - | 1,056 / 285 | 1,056 / 285 |
 | Hold-buffer area | < 2% | 0.395% | 0.395% | 0.392% | - | 0.369% | 0.809% |
-| Static drop per rail (estimate) | <= 3% | 0.28% (5.1 mV) | 0.28% (5.1 mV) | 0.28% | - | 0.34% (6.09 mV) | 0.29% (5.26 mV) |
+| Static drop per rail (estimate) | <= 3% | 0.28% (5.1 mV) | 0.28% (5.1 mV) | 0.28% | 0.28% | 0.34% (6.09 mV) | 0.29% (5.26 mV) |
 | Power, full load, tt (estimate) | | 177.0 mW | 177.0 mW | 177.0 mW | 177.04 mW | 223.4 mW | 148.2 mW |
-| Standard-cell power, busy, tt | | 120.9 mW | 119.5 mW (run 10) | - | - | 152.8 mW | 91.8 mW |
-| Standard-cell power, whole workload, tt | | 112.2 mW (run 10) | - | - | - | - | 87.2 mW (<= 95 mW) |
-| Idle over busy, standard cells | <= 15% | 2.9% | 2.9% (run 10) | - | - | 2.7% | 2.6% |
+| Standard-cell power, busy, tt | | 120.9 mW | - | - | - | 152.8 mW | 91.8 mW |
+| Standard-cell power, whole workload, tt | <= 95 mW (pac_lp) | - | - | - | - | - | 87.2 mW |
+| Idle over busy, standard cells | <= 15% | 2.9% | - | - | - | 2.7% | 2.6% |
 | Utilization, routed | 55% +/- 1 | 54.4% | - | - | - | 55.3% | 54.2% |
-| Die area | | 4.764 mm2 (4.72 to 4.81) | the base's | the base's | the base's | 4.780 mm2 (4.76 to 4.82) | 4.645 mm2 |
+| Die area | | 4.764 mm2 (4.72 to 4.81) | the base's | the base's | the base's | 4.780 mm2 (4.76 to 4.82) | 4.645 mm2 (4.59 to 4.65) |
 | Cells as placed | ceiling 140,000 | 71,191 | - | - | - | 75,565 | 70,337 |
 | Cells changed against the base's 70,955 | <= 4% | - | 126 (0.178%) | 798 (1.125%) | 798 (1.125%) | - | - |
 
 ## Status
 
-All six revisions pass sign-off and every project check, and nothing
-stands in signoff/pending or tb/pending. The low-power revision meets its
-goal of 95 mW of standard cells with 87.2 mW, is signed off at commit
-7616d20, and is in no release yet. The open points are these:
+All six revisions pass sign-off and every project check in release 1.3,
+and nothing stands in signoff/pending or tb/pending. The open points are
+these:
 
 - Power, static drop and the timing of paths at the SRAMs are estimates.
 - Mutant 22 survives the sign-off mutant check, and `make mutant-proofs`
@@ -73,20 +71,22 @@ goal of 95 mW of standard cells with 87.2 mW, is signed off at commit
 - The lockstep run of the grade's patch checks misses a one-cycle lag of
   REJECTS, which only the module proof catches.
 - At five lanes the latency depends on the history since reset.
-- The low-power revision routes at 54.2%, 0.8 point from its lower bound,
-  has no hand-off views and no locked die goal yet, its lane and picker
-  pair has no finished module proof, and mutants 21, 95 and 106 survive its
-  locked testbench, though its own tests kill 21 and 106 and prove 95
-  equivalent.
+- The low-power revision routes at 54.2%, 0.8 point from its lower bound.
+  Its top level has no module proof, and mutants 21, 95 and 106 survive
+  its locked testbench. Its own tests kill 21, and proofs show 95
+  equivalent and 106 equivalent under resets of the specified length.
+- Its hold buffers doubled, mainly on scan links between flops under
+  different inferred clock gates, which chains ordered by gate would avoid.
 
 The Hearst-PAC Integration Notes, section 12, give each point in full.
 
 ## Release
 
-Release 1.2 is commit c687cde. It holds the five built revisions, with
-`pac_eco_spares` as the next stepping's tape-out database, and
-`make release` passed on it from a clean clone. The run is recorded in
-runs/r13_release_1_2.rst, and the earlier releases in the Integration
+Release 1.3 is commit 292f763. It holds the six revisions, with
+`pac_eco_spares` as the next stepping's tape-out database and `pac_lp` as
+the low-power revision, and `make release` passed on it from a clean clone
+in 147 minutes, with the hand-off views of all six. The run is recorded
+in runs/r15_release_1_3.rst, and the earlier releases in the Integration
 Notes, section 10.
 
 ## Building and testing
@@ -108,7 +108,7 @@ section 11.
 | `make eco`, `make eco-spares`, `make metal-eco` | the ECO, the spares and the metal change, each on the one before |
 | `make grade-final` | the 125 MHz grade under build/pac_125 |
 | `make lp-final`, `make lp-checks` | the low-power revision under build/pac_lp, and its checks |
-| `make views` | the hand-off views of the first five, written and read back |
+| `make views` | the hand-off views of all six, written and read back |
 | `make signoff` | all six rebuilt, their whole sign-off runs and project checks |
 | `make release` | the same with the release bars |
 | `.ci/run` | continuous integration, every revision through routing |
