@@ -42,7 +42,7 @@ endef
 
 # The groups go into the free sites of the ECO's final database with its
 # fill taken out. Their tie nets are routed, and fill goes back in.
-$(SPARES_DIR)/1_place.odb: $(SPARES_START) eco/spares/place.tcl $(ECO_COMMON)
+$(SPARES_DIR)/1_place.odb: $(SPARES_START) eco/spares/place.tcl eco/spares/groups.tcl $(ECO_COMMON)
 	$(call spares_run,eco/spares/place.tcl,1_place,SPARES_START=$< SPARES_STAGE_DB=$@ SPARES_PLAN=$(SPARES_PLAN))
 
 $(SPARES_PLAN): $(SPARES_DIR)/1_place.odb ;

@@ -145,7 +145,30 @@ foreach row $macro_rows {
         set snapped [expr {$snapped + ($pins_north ? $gcell_pitch : -$gcell_pitch)}]
         set pin_edge [expr {$pins_north ? $snapped : $snapped - $macro_height}]
         if {[strap_clearance $pin_edge] < 3.0} {
-            error "floorplan: the pin edge at $pin_edge um lies under a met5 strap"
+            # With pin_edge_steps above 1, the row also tries one routing
+            # cell away from its channel, into its gap or margin, and then
+            # further cells either way, nearest first, up to that many.
+            set into  [expr {$pins_north ? $gcell_pitch : -$gcell_pitch}]
+            set first [expr {$snapped - $into}]
+            set found 0
+            for {set steps 1} {$steps <= $pin_edge_steps && !$found} {incr steps} {
+                foreach side {-1 1} {
+                    if {$steps == 1 && $side == 1} {
+                        continue
+                    }
+                    set snapped  [expr {$first + $side * $steps * $into}]
+                    set pin_edge [expr {$pins_north ? $snapped : $snapped - $macro_height}]
+                    if {[strap_clearance $pin_edge] >= 3.0} {
+                        set found 1
+                        puts [format "floorplan: row %d pin edge at %.2f um, %d routing cells %s its channel" \
+                            $index $pin_edge $steps [expr {$side > 0 ? "into" : "away from"}]]
+                        break
+                    }
+                }
+            }
+            if {!$found} {
+                error "floorplan: the pin edge at $pin_edge um lies under a met5 strap"
+            }
         }
     }
     lappend row_tops $snapped

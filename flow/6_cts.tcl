@@ -52,6 +52,10 @@ set clock_cells {
 # Skew is held to half of its 0.6 ns budget, leaving the rest to routing.
 set_max_transition -clock_path 0.2 [all_clocks]
 
+# A hook may prepare the build, for example by keeping the nets of small
+# clock gates that drive their flops directly.
+run_hook PRE_CTS_TCL
+
 clock_tree_synthesis \
     -buf_list                     $clock_cells \
     -max_skew                     0.3 \

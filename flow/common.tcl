@@ -45,6 +45,9 @@ set macro_halo         10.0
 set column_gap         40.0
 set top_margin         20.0
 set row_gap            20.0
+# Routing cells that a macro row's pin edge may step into its channel to
+# clear a met5 strap by 3 um. The search stops with an error beyond them.
+set pin_edge_steps     1
 set gcell_pitch        6.9
 set gcell_offset       0.8
 set tap_cell           sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -84,8 +87,10 @@ set dont_use_cells {
     sky130_fd_sc_hd__edf*
 }
 
-# Scan
+# Scan. Within each clock the flops are ordered by location ("location"),
+# or by clock gate first and by location within a gate ("gate").
 set scan_max_length    1200
+set scan_order         location
 
 # ----------------------------------------------------------------------------
 # Procedures

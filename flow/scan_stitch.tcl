@@ -134,6 +134,7 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set index [hilbert_index [expr {int($x / $cell)}] [expr {int($y / $cell)}] $order]
     lappend domain_flops($port) [list $index $falling $inst]
+    set flop_clock([$inst getName]) [[$clock_pin getNet] getName]
 }
 if {[llength $unclocked]} {
     error "scan: [llength $unclocked] flops reach no clock port, first [lindex $unclocked 0]"
@@ -142,6 +143,38 @@ foreach port [array names domain_flops] {
     if {$port ni {clk reg_clk}} {
         error "scan: [llength $domain_flops($port)] flops on unexpected clock $port"
     }
+}
+
+# Ordered by gate, the flops of each clock net (a gate's output, or the
+# clock itself) stay together, and the nets follow one another in the curve
+# order of their flops' median. A chain then crosses from one gate to the
+# next once for each gate that it holds.
+if {$scan_order eq "gate"} {
+    set span [expr {1 << (2 * $order)}]
+    foreach port [array names domain_flops] {
+        array unset by_net
+        foreach member $domain_flops($port) {
+            lappend by_net($flop_clock([[lindex $member 2] getName])) $member
+        }
+        set nets {}
+        foreach net [array names by_net] {
+            set members [lsort -integer -index 0 $by_net($net)]
+            set by_net($net) $members
+            lappend nets [list [lindex $members [expr {[llength $members] / 2}] 0] $net]
+        }
+        set ranked {}
+        set rank 0
+        foreach entry [lsort -integer -index 0 [lsort -index 1 $nets]] {
+            foreach member $by_net([lindex $entry 1]) {
+                lappend ranked [lreplace $member 0 0 [expr {$rank * $span + [lindex $member 0]}]]
+            }
+            incr rank
+        }
+        set domain_flops($port) $ranked
+        puts [format "scan: %d flops on %s ordered by %d clock nets" [llength $ranked] $port $rank]
+    }
+} elseif {$scan_order ne "location"} {
+    error "scan: unknown scan_order $scan_order"
 }
 
 # One chain for each scan_in port. The last takes the reg_clk flops, the

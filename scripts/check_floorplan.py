@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -408,7 +409,7 @@ def check_layers(design, library, settings, report):
 # Scan chains
 # ----------------------------------------------------------------------------
 
-def check_scan(design, library, chains_expected, max_length, report):
+def check_scan(design, library, chains_expected, max_length, report, unchained=()):
     pins_of_net = design.nets
     net_of = {}
     for net, connections in pins_of_net.items():
@@ -464,6 +465,7 @@ def check_scan(design, library, chains_expected, max_length, report):
         return None
 
     scan_flops = [n for n, c in design.components.items() if SCAN_FLOP.match(c["master"])]
+    spare_flops = [n for n in scan_flops if any(fnmatch.fnmatchcase(n, p) for p in unchained)]
     plain = [n for n, c in design.components.items()
              if PLAIN_FLOP.match(c["master"]) and not SCAN_FLOP.match(c["master"])]
     report.result(not plain, "full scan",
@@ -473,6 +475,8 @@ def check_scan(design, library, chains_expected, max_length, report):
     # One chain for each 1,200 flops of a clock, the reg_clk chain last.
     domains = defaultdict(int)
     for flop in scan_flops:
+        if flop in spare_flops:
+            continue
         domains[source_port(net_of.get((flop, "CLK")) or net_of.get((flop, "CLK_N")))] += 1
     needed = sum(-(-count // max_length) for count in domains.values())
     if not chains_expected:
@@ -532,8 +536,13 @@ def check_scan(design, library, chains_expected, max_length, report):
     longest = max(lengths) if lengths else 0
     report.result(0 < longest <= max_length, "chain length",
                   f"{min(lengths) if lengths else 0} to {longest} flops (limit {max_length})")
-    missing = len(scan_flops) - len(chained)
-    report.result(missing == 0, "flops chained", f"{len(chained)} of {len(scan_flops)}")
+    expected = [n for n in scan_flops if n not in set(spare_flops)]
+    missing = len(set(expected) - set(chained))
+    extra = len(set(chained) & set(spare_flops))
+    report.result(missing == 0 and extra == 0, "flops chained",
+                  f"{len(chained)} of {len(expected)}"
+                  + (f", {len(spare_flops)} left out by name" if spare_flops else "")
+                  + (f", {extra} of them chained" if extra else ""))
 
 
 # ----------------------------------------------------------------------------
@@ -551,6 +560,8 @@ def main():
     parser.add_argument("--chains", type=int, default=0,
                         help="chain count; by default one for each 1,200 flops of a clock")
     parser.add_argument("--chain-length", type=int, default=1200)
+    parser.add_argument("--unchained", action="append", default=[],
+                        help="name pattern of scan flops kept out of every chain, such as spare cells")
     arguments = parser.parse_args()
 
     library = Library()
@@ -571,7 +582,7 @@ def main():
                     arguments.utilization_tolerance, arguments.density_limit)
     check_pins(design, report)
     check_layers(design, library, arguments.settings, report)
-    check_scan(design, library, arguments.chains, arguments.chain_length, report)
+    check_scan(design, library, arguments.chains, arguments.chain_length, report, arguments.unchained)
 
     print(f"{'FAILED' if report.failures else 'PASSED'}: {report.failures} failing checks")
     return 1 if report.failures else 0
