@@ -103,6 +103,10 @@ include eco/spares.mk
 include eco/metal.mk
 include eco/metal_checks.mk
 
+# Version 2 in full layers: the low-power design with the metal change's
+# function and spare cells, built the same way in a folder of its own.
+include v2/v2.mk
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -137,10 +141,10 @@ test-check-excerpts:
 	bash tests/check_excerpts/run.sh build/test_check_excerpts $(EXCERPTS)
 
 # Every revision: the base to GDS, the next stepping's ECO on it, the next
-# stepping with spares, the metal-only change on that, the 125 MHz grade and
-# the low-power revision. For each, the whole sign-off run first, then the
-# project's own checks of what it does not measure; then the hand-off views
-# of all six. Every one runs, and the target fails if any of them failed.
+# stepping with spares, the metal-only change on that, the 125 MHz grade, the
+# low-power revision and version 2 in full layers. For each, the whole
+# sign-off run first, then the project's own checks of what it does not
+# measure; then the hand-off views of all seven. Every one runs, and the target fails if any of them failed.
 # `make release` adds the release bars of the sign-off command.
 PROJECT_CHECKS := check-floorplan layout-checks fourstate equiv gate-rules
 ECO_CONFIG     := signoff/$(TOP)_eco.toml
@@ -163,7 +167,7 @@ signoff_revision = $(SIGNOFF) run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || f
                        $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
                    done
 
-signoff: synth layout eco eco-spares metal-eco grade-final lp-final
+signoff: synth layout eco eco-spares metal-eco grade-final lp-final v2-final
 	@failed=""; \
 	$(call signoff_revision,$(SIGNOFF_CONFIG),base,$(PROJECT_CHECKS)); \
 	$(call signoff_revision,$(ECO_CONFIG),eco,$(ECO_CHECKS)); \
@@ -173,9 +177,11 @@ signoff: synth layout eco eco-spares metal-eco grade-final lp-final
 	$(MAKE) --no-print-directory grade-checks || failed="$$failed grade-checks"; \
 	$(MAKE) --no-print-directory lp-signoff || failed="$$failed signoff:lp"; \
 	$(MAKE) --no-print-directory lp-checks || failed="$$failed lp-checks"; \
+	$(MAKE) --no-print-directory v2-signoff || failed="$$failed signoff:v2"; \
+	$(MAKE) --no-print-directory v2-checks || failed="$$failed v2-checks"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
-	echo "make signoff: the base, the ECO, the spares, the metal change, the 125 MHz grade and the low-power revision pass"
+	echo "make signoff: the base, the ECO, the spares, the metal change, the 125 MHz grade, the low-power revision and version 2 pass"
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release

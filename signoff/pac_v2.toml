@@ -1,0 +1,117 @@
+# ============================================================================
+# pac_v2.toml : sign-off configuration of version 2 in full layers
+# ============================================================================
+
+# The low-power design with the metal change's function (STATUS.REJECTED,
+# ID version 0x02) and spare cells. It keeps the low-power revision's
+# constraints. The feed points are generated from its own routed layout.
+include  = ["signoff/pac_v2.limits.toml", "signoff/pac_v2.sources.toml"]
+name     = "pac_v2"
+design   = "designs/pac_v2.json"
+patience = 4
+
+[files]
+synth = "build/pac_v2/synth/pac_synth.v"
+def   = "build/pac_v2/eco/final/pac_eco.def"
+gds   = "build/pac_v2/eco/final/pac_eco.gds"
+
+# The revision keeps the base's ports, pin edges and pin order, and has an
+# outline, cells and wires of its own. The start is the base's routed DEF.
+[frozen]
+start  = "build/pac/final/pac_final.def"
+keep   = ["ports", "pin_order"]
+reason = "the revision's ports, pin edges and pin order are the base's; its outline, cells and spare cells are its own"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pac_lp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pac_lp_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The layout reads a copy of the kit's LEF that gives every SRAM input an
+# antenna gate area, which the kit's view lacks.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/pac_v2/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# The SRAM's typical-only view limits its address and mask pins to 0.04 ns,
+# which no cell of the kit meets at any corner. Each pin is driven by a
+# register placed beside it.
+[[timing.macro_pin]]
+name   = ["u_wbank*.u_macro/addr0*", "u_wbank*.u_macro/wmask0*",
+          "u_tbank*.u_macro/addr0*", "u_tbank*.u_macro/wmask0*",
+          "u_wbank*.u_macro/addr1*", "u_tbank*.u_macro/addr1*"]
+reason = "the 0.04 ns slew limit of the typical-only SRAM view is met by no cell"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The specification budgets the scan ports in shift only. In func their
+# flops still check SCD, so the constraints give them half a clk period.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+
+[[mutants.keep]]
+module = "sky130_sram_2kbyte_1rw1r_32x512_8"
+reason = "the SRAM model's read delay and output hold are its timing, which a model without delays races"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "each reset asserts asynchronously and is released through two flops of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.req_level", "u_regport.ack_hold"]
+modes  = ["func"]
+reason = "request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.hold_addr", "u_regport.hold_wdata", "u_regport.hold_write"]
+modes  = ["func"]
+reason = "held from the request until the acknowledge returns, read only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.rdata_reg"]
+modes  = ["func"]
+reason = "held until the request falls, taken only behind the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[31]"]
+reason = "bit 31 is reserved in every register"
