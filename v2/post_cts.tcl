@@ -68,6 +68,34 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 
 # ----------------------------------------------------------------------------
+# Tied-off SRAM inputs
+# ----------------------------------------------------------------------------
+
+# The SRAMs' port 1 inputs are tied off, and repair sees constants on their
+# nets and leaves them alone. Sign-off holds those pins to 1.0 ns, and a
+# buf_2 driving 1,035 um of such a net gave 1.657 ns at ss_100C_1v60.
+# Every buffer that drives one of them is made a buf_16.
+set strong_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+set resized 0
+foreach macro [macro_instances] {
+    foreach iterm [$macro getITerms] {
+        if {![regexp {^(addr1|csb1|clk1)} [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [set driver [net_driver $net]] eq ""} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[is_buffer $inst] && [[$inst getMaster] getName] ne [$strong_buffer getName]} {
+            $inst swapMaster $strong_buffer
+            incr resized
+        }
+    }
+}
+puts "post_cts: $resized buffers on tied-off SRAM inputs made [$strong_buffer getName]"
+
+# ----------------------------------------------------------------------------
 # Hold and legal placement
 # ----------------------------------------------------------------------------
 
