@@ -228,7 +228,10 @@ else
 LP_PERIOD_NS       := 10.0
 LP_FROZEN          := $(RTL) $(if $(filter pac_lane_pair,$(LP_PROOF_UNIT)),$(LP_PROOF_SOURCES)/frozen_pair.v)
 LP_UNIT_DROPS      := $(patsubst $(LP_PROOF_UNIT):%,%,$(filter $(LP_PROOF_UNIT):%,$(LP_PROOF_DROPS)))
-ifneq ($(filter pac,$(LP_PROOF_UNIT))$(LP_UNIT_DROPS),)
+
+# A unit named in LP_PROOF_AS_IS has the reference's ports and is also
+# synthesized as it stands.
+ifneq ($(filter pac $(LP_PROOF_AS_IS),$(LP_PROOF_UNIT))$(LP_UNIT_DROPS),)
 LP_PATCHED         := $(addprefix $(LP_PROOF_RTL_DIR)/,$(notdir $(RTL)))
 else
 LP_PATCHED         := $(addprefix $(LP_PROOF_SOURCES)/patched/,$(notdir $(RTL))) \

@@ -9,7 +9,8 @@ cd "$(dirname "$0")/../.."
 usage() {
     echo "usage: lp/checks/lockstep.sh --rtl DIR --out DIR --top NAME --timescale UNIT/PRECISION --clock PORT.." \
          "[--value NAME=VALUE..] [--bench-command CMD --bench-run PLUSARGS..]" \
-         "[--random-command CMD --seeds 'N ..' --lines N] [--jobs N] [--limit S] FROZEN_RTL.." >&2
+         "[--random-command CMD --seeds 'N ..' --lines N] [--jobs N] [--limit S]" \
+         "[--ignore PORT[MSB:LSB]:CONDITION..] [--label NAME] FROZEN_RTL.." >&2
     exit 2
 }
 
@@ -23,9 +24,11 @@ seeds=""
 lines=""
 jobs=4
 limit=120
+label=lp-lockstep
 clocks=()
 values=()
 bench_runs=()
+ignores=()
 frozen=()
 while [ $# -gt 0 ]; do
     case "$1" in
@@ -42,13 +45,15 @@ while [ $# -gt 0 ]; do
         --lines)          lines="$2"; shift 2 ;;
         --jobs)           jobs="$2"; shift 2 ;;
         --limit)          limit="$2"; shift 2 ;;
+        --ignore)         ignores+=(--ignore "$2"); shift 2 ;;
+        --label)          label="$2"; shift 2 ;;
         -*)               usage ;;
         *)                frozen+=("$1"); shift ;;
     esac
 done
 
 fail() {
-    echo "lp-lockstep: FAIL, $*" >&2
+    echo "$label: FAIL, $*" >&2
     exit 1
 }
 
@@ -125,7 +130,7 @@ done
 python3 grade/patch_checks.py prefix --prefix frozen_ --out "$out/frozen" "${frozen[@]}" \
     && python3 grade/patch_checks.py prefix --prefix patched_ --out "$out/patched" "${patched[@]}" \
     && python3 grade/patch_checks.py wrapper "${wrapper_args[@]}" --out "$out/ports/$top.v" \
-    && python3 lp/lockstep/lp_checks.py state --wrapper "$out/ports/$top.v" "${state_args[@]}" \
+    && python3 lp/lockstep/lp_checks.py state --wrapper "$out/ports/$top.v" "${state_args[@]}" "${ignores[@]}" \
            --out "$out/top/$top.v" "${frozen[@]}" \
     || fail "the lockstep sources could not be written"
 
@@ -149,8 +154,13 @@ if [ -n "$random_command" ]; then
 fi
 
 if [ -n "$failed" ]; then
-    echo "lp-lockstep: FAIL in the runs:$failed" >&2
+    echo "$label: FAIL in the runs:$failed" >&2
     exit 1
 fi
-echo "lp-lockstep: PASS, the patched block matches the frozen one at every output and edge," \
-     "and the narrowed units' registers at every clk edge"
+if [ ${#ignores[@]} -gt 0 ]; then
+    echo "$label: PASS, the patched block matches the frozen one at every output and edge" \
+         "outside the ignored bits, and the narrowed units' registers at every clk edge"
+else
+    echo "$label: PASS, the patched block matches the frozen one at every output and edge," \
+         "and the narrowed units' registers at every clk edge"
+fi

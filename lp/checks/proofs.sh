@@ -9,7 +9,8 @@ cd "$(dirname "$0")/../.."
 usage() {
     echo "usage: lp/checks/proofs.sh --rtl DIR --out DIR --prove CMD --budget S --unit UNIT.." \
          "--cover MODULE:UNIT.. [--tie MODULE:INPUT=NET..] [--drop UNIT:PORT..] [--open UNIT..]" \
-         "[--skipped UNIT..] FROZEN_RTL.." >&2
+         "[--skipped UNIT..] [--as-is UNIT..] [--changed-from FILE..] [--label NAME] [--listed-in FILE]" \
+         "FROZEN_RTL.." >&2
     exit 2
 }
 
@@ -23,6 +24,10 @@ ties=()
 drops=()
 open_units=()
 skipped_units=()
+as_is_units=()
+changed_from=()
+label=lp-patch-proofs
+listed_in=lp/patch_checks.mk
 frozen=()
 while [ $# -gt 0 ]; do
     case "$1" in
@@ -36,6 +41,10 @@ while [ $# -gt 0 ]; do
         --drop)    drops+=("$2"); shift 2 ;;
         --open)    open_units+=("$2"); shift 2 ;;
         --skipped) skipped_units+=("$2"); shift 2 ;;
+        --as-is)   as_is_units+=("$2"); shift 2 ;;
+        --changed-from) changed_from+=("$2"); shift 2 ;;
+        --label)   label="$2"; shift 2 ;;
+        --listed-in) listed_in="$2"; shift 2 ;;
         -*)        usage ;;
         *)         frozen+=("$1"); shift ;;
     esac
@@ -44,7 +53,7 @@ done
 [ ${#covers[@]} -gt 0 ] && [ ${#frozen[@]} -gt 0 ] || usage
 
 fail() {
-    echo "lp-patch-proofs: FAIL, $*" >&2
+    echo "$label: FAIL, $*" >&2
     exit 1
 }
 
@@ -63,7 +72,7 @@ frozen_file() {
             return 0
         fi
     done
-    echo "lp-patch-proofs: no frozen file is named $1" >&2
+    echo "$label: no frozen file is named $1" >&2
     return 1
 }
 
@@ -73,7 +82,11 @@ frozen_file() {
 
 rm -rf "$out"
 mkdir -p "$out"
-changed=$(python3 grade/patch_checks.py changed --patched "$rtl_dir" "${frozen[@]}") \
+# With --changed-from, the units are the modules that differ from those
+# files, and each is proved against the reference given as FROZEN_RTL.
+listed_from=("${frozen[@]}")
+[ ${#changed_from[@]} -eq 0 ] || listed_from=("${changed_from[@]}")
+changed=$(python3 grade/patch_checks.py changed --patched "$rtl_dir" "${listed_from[@]}") \
     || fail "the patched modules could not be listed"
 for module in $changed; do
     listed "$module" "${covers[@]%%:*}" || fail "$module is patched and no unit proves it"
@@ -92,12 +105,12 @@ python3 grade/patch_checks.py prefix --prefix patched_ --out "$out/patched" "${c
 # Unit sources
 # ----------------------------------------------------------------------------
 
-# The top level and a unit with dropped outputs are synthesized as they
-# stand. The lane and its picker are proved as one module, and every other
-# unit is wrapped at its frozen ports.
+# The top level, a unit with dropped outputs and a unit given with --as-is
+# are synthesized as they stand. The lane and its picker are proved as one
+# module, and every other unit is wrapped at its frozen ports.
 unit_sources() {
     local unit="$1"
-    if [ "$unit" = pac ] || listed "$unit" "${drops[@]%%:*}"; then
+    if [ "$unit" = pac ] || listed "$unit" "${drops[@]%%:*}" || listed "$unit" "${as_is_units[@]}"; then
         return 0
     elif [ "$unit" = pac_lane_pair ]; then
         python3 lp/lockstep/lp_checks.py pair --name "$unit" --out "$out/frozen_pair.v" \
@@ -117,10 +130,13 @@ unit_sources() {
 skipped=""
 for unit in "${skipped_units[@]}"; do
     if ! listed "$unit" "${units[@]}"; then
-        echo "lp-patch-proofs: $unit: not proved, skipped, the block lockstep runs stand for it"
+        echo "$label: $unit: not proved, skipped, the block lockstep runs stand for it"
         skipped="$skipped $unit"
     fi
 done
+
+as_is=()
+[ ${#as_is_units[@]} -eq 0 ] || as_is=(LP_PROOF_AS_IS="${as_is_units[*]}")
 
 # A unit is proved only where a changed module maps to it.
 proved=""
@@ -140,32 +156,32 @@ for unit in "${units[@]}"; do
     status=0
     { unit_sources "$unit" > "$log" 2>&1 \
         && "${prove[@]}" LP_PROOF_UNIT="$unit" LP_PROOF_RTL_DIR="$rtl_dir" LP_PROOF_SOURCES="$out" \
-               LP_PROOF_DIR="$out/$unit" LP_PROOF_DROPS="${drops[*]}" >> "$log" 2>&1; } || status=$?
+               LP_PROOF_DIR="$out/$unit" LP_PROOF_DROPS="${drops[*]}" "${as_is[@]}" >> "$log" 2>&1; } || status=$?
     checker=$(cat "$out/$unit/checker_exit" 2>/dev/null || true)
     took="$(( $(date +%s) - start )) s"
 
     case $status:$checker in
         0:0)
-            echo "lp-patch-proofs: $unit: proved equivalent (exit 0, $took)"
+            echo "$label: $unit: proved equivalent (exit 0, $took)"
             proved="$proved $unit" ;;
         *:1)
-            echo "lp-patch-proofs: $unit: not equivalent (exit 1, $took), see $log"
+            echo "$label: $unit: not equivalent (exit 1, $took), see $log"
             failed="$failed $unit" ;;
         *:)
-            echo "lp-patch-proofs: $unit: not proved, the build stopped before the checker, see $log"
+            echo "$label: $unit: not proved, the build stopped before the checker, see $log"
             failed="$failed $unit" ;;
         *:*[!0-9]*)
-            echo "lp-patch-proofs: $unit: not proved, unreadable checker exit '$checker', see $log"
+            echo "$label: $unit: not proved, unreadable checker exit '$checker', see $log"
             failed="$failed $unit" ;;
         *)
             # Only a unit listed as open may end without an answer.
             if listed "$unit" "${open_units[@]}"; then
-                echo "lp-patch-proofs: $unit: no answer within the budget of $budget s" \
+                echo "$label: $unit: no answer within the budget of $budget s" \
                      "(exit $checker, $took), not proved, listed as open"
                 open="$open $unit"
             else
-                echo "lp-patch-proofs: $unit: no answer within the budget of $budget s" \
-                     "(exit $checker, $took), not proved, NOT listed as open in lp/patch_checks.mk"
+                echo "$label: $unit: no answer within the budget of $budget s" \
+                     "(exit $checker, $took), not proved, NOT listed as open in $listed_in"
                 failed="$failed $unit"
             fi ;;
     esac
@@ -174,6 +190,6 @@ done
 if [ -n "$failed" ]; then
     fail "not equivalent, not built or not answered:$failed"
 fi
-echo "lp-patch-proofs: no unit is found unequal; proved:${proved:- none};" \
+echo "$label: no unit is found unequal; proved:${proved:- none};" \
      "no answer, covered by the lockstep runs only:${open:- none};" \
      "skipped:${skipped:- none}"

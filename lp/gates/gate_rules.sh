@@ -10,19 +10,23 @@ rtl_dir=""
 out=build/pac_lp_verify/gate_rules
 jobs=4
 build=""
+bench=tb
 while [ $# -gt 0 ]; do
     case "$1" in
         --rtl)   rtl_dir="$2"; shift 2 ;;
         --out)   out="$2"; shift 2 ;;
         --jobs)  jobs="$2"; shift 2 ;;
         --build) build="$2"; shift 2 ;;
-        *)       echo "usage: lp/gates/gate_rules.sh --build COMMAND --rtl DIR [--out DIR] [--jobs N]" >&2; exit 2 ;;
+        --bench) bench="$2"; shift 2 ;;
+        *)       echo "usage: lp/gates/gate_rules.sh --build COMMAND --rtl DIR [--out DIR] [--jobs N] [--bench DIR]" >&2
+                 exit 2 ;;
     esac
 done
 
 # The simulator's compile command, which takes Verilator's options.
 [ -n "$build" ] || { echo "gate_rules: FAIL, no --build command given" >&2; exit 1; }
 [ -f "$rtl_dir/pac.v" ] || { echo "gate_rules: FAIL, no patched copy of the RTL in '$rtl_dir'" >&2; exit 1; }
+[ -f "$bench/pac_tb.sv" ] || { echo "gate_rules: FAIL, no testbench pac_tb.sv in '$bench'" >&2; exit 1; }
 read -r -a build_command <<< "$build"
 
 kit="${PDK_ROOT:-/opt/pdk}/${PDK:-sky130A}/libs.ref"
@@ -51,8 +55,8 @@ done
 if ! "${build_command[@]}" --binary --timing --timescale 1ns/1ps -j "$jobs" \
         -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
         -DFUNCTIONAL -DUNIT_DELAY= -DPAC_TB_GATES -DSYNTHESIS --x-initial unique --x-assign unique \
-        --Mdir "$out/obj" --top-module pac_tb -o bench -Ilp/gates -Itb -I"$rtl_dir" \
-        "${libraries[@]}" "${sources[@]}" tb/pac_tb.sv > "$out/build.log" 2>&1; then
+        --Mdir "$out/obj" --top-module pac_tb -o bench -Ilp/gates -I"$bench" -I"$rtl_dir" \
+        "${libraries[@]}" "${sources[@]}" "$bench/pac_tb.sv" > "$out/build.log" 2>&1; then
     echo "gate_rules: FAIL, the build stopped, see $out/build.log" >&2
     exit 1
 fi

@@ -241,7 +241,70 @@ def state(arguments):
               "    final",
               f"        $display(\"lockstep state: {count} registers of {len(units)} units compared at %0d clk edges\","
               " state_edges);", ""]
+    if arguments.ignore:
+        text, ignored = ignore_lines(text, arguments.ignore)
+        end = text.rfind("endmodule")
+        lines += ignored
     write(arguments.out, [text[:end].rstrip("\n"), ""] + lines + [text[end:].rstrip("\n")])
+
+
+# ----------------------------------------------------------------------------
+# Ignored bits of a port
+# ----------------------------------------------------------------------------
+
+IGNORE = re.compile(r"([A-Za-z_]\w*)\[(\d+)(?::(\d+))?\]:(.+)")
+
+
+def ignore_lines(text, items):
+    """Leave bits of a port out of the comparison where a frozen condition holds.
+
+    The port then carries the frozen copy's value in those bits, so that the
+    bench's own checks see the frozen value there.
+    """
+    ports = {}
+    for item in items:
+        match = IGNORE.fullmatch(item.strip())
+        if not match or re.search(r'["%\\]', item):
+            fail(f"ignore '{item}' is not PORT[MSB:LSB]:CONDITION")
+        port, high, low, condition = match.group(1), int(match.group(2)), match.group(3), match.group(4)
+        low = high if low is None else int(low)
+        if low > high:
+            fail(f"ignore '{item}' gives its bits from low to high")
+        condition = IDENTIFIER.sub(lambda found: "u_frozen." + found.group(1), condition)
+        ports.setdefault(port, []).append((high, low, condition, item.strip()))
+
+    lines = ["    // ------------------------------------------------------------------------",
+             "    // Ignored bits of the ports",
+             "    // ------------------------------------------------------------------------", "",
+             "    // Each port below carries the frozen copy's value in its ignored bits, so",
+             "    // that the bench's own checks see the frozen value there, and the",
+             "    // comparison sees the patched value in every other bit."]
+    for port, spans in ports.items():
+        declaration = re.search(rf"(?m)^    wire (\[(\d+):0\] )?frozen_{port};$", text)
+        if not declaration:
+            fail(f"{port} is not an output of the lockstep wrapper")
+        width = int(declaration.group(2)) + 1 if declaration.group(2) else 1
+        if any(high >= width for high, _, _, _ in spans):
+            fail(f"an ignored bit of {port} lies beyond its {width} bits")
+        text, count = re.subn(rf"(?m)^(        \.{port}\s+)\({port}\)", rf"\g<1>(patched_{port})", text)
+        if count != 1:
+            fail(f"the patched copy's connection of {port} is not found once in the wrapper")
+        kind = declaration.group(1) or ""
+        text = (text[:declaration.end()] + f"\n    wire {kind}patched_{port};" + text[declaration.end():])
+
+        terms = [f"(({condition}) === 1'b1 ? {width}'h{((1 << (high + 1)) - (1 << low)):x} : {width}'h0)"
+                 for high, low, condition, _ in spans]
+        lines += ["", f"    wire {kind}ignored_{port} = " + f"\n        | ".join(terms) + ";",
+                  f"    longint ignored_{port}_edges = 0;", "",
+                  f"    assign {port} = (patched_{port} & ~ignored_{port}) | (frozen_{port} & ignored_{port});", "",
+                  "    always @(posedge clk)",
+                  f"        if ($sampled(patched_{port}) !== $sampled({port}))",
+                  f"            ignored_{port}_edges++;", "",
+                  "    final",
+                  f"        $display(\"lockstep ignored: {'; '.join(item for _, _, _, item in spans)}; "
+                  f"the patched {port} differs from the frozen one in these bits at %0d clk edges\","
+                  f" ignored_{port}_edges);"]
+    return text, lines + [""]
 
 
 def main():
@@ -268,6 +331,8 @@ def main():
     three.add_argument("--value", action="append", default=[], help="NAME=VALUE of a parameter")
     three.add_argument("--qualify", action="append", default=[],
                        help="INSTANCE.REGISTER:CONDITION, compared only where CONDITION holds in the frozen copy")
+    three.add_argument("--ignore", action="append", default=[],
+                       help="PORT[MSB:LSB]:CONDITION, bits not compared where CONDITION holds in the frozen copy")
     three.add_argument("--out", required=True)
     three.add_argument("files", nargs="+", help="frozen RTL files")
 
