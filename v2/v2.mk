@@ -167,7 +167,7 @@ v2-check-spares: v2-final
 # Every check runs, and the target fails if any of them failed.
 V2_CHECK_TARGETS := v2-check-floorplan v2-check-pin-table v2-check-clock-tree v2-check-hold-area \
                     v2-scan-shift-sim v2-check-idle-power v2-check-power-sources v2-check-spares \
-                    v2-fourstate v2-equiv
+                    v2-fourstate v2-equiv v2-patch-checks test-v2-patch-checks
 
 .PHONY: v2-checks v2-signoff v2-views v2-test
 v2-checks:
@@ -192,3 +192,6 @@ v2-views: v2-sources
 ifneq ($(BUILD),$(V2_BUILD))
 views: v2-views
 endif
+
+# Checks of the RTL stack against both parents.
+include v2/patch_checks.mk
