@@ -448,6 +448,36 @@ revision's (``build/pac_lp/eco/views/``, from
 ``constraints/pac_lp_shift.sdc``), which holds the files of section 6.6
 under the same names (section 13.4).
 
+6.9 Tape-out databases
+----------------------
+
+Each stepping of the chip is taped out from the database of one revision.
+The current stepping is taped out from ``pac``. The next stepping is taped
+out from ``pac_eco_spares``, and ``pac_metal_eco`` is its metal-only change,
+made in mcon, met1 to met4 and their vias on the same base layers. The next
+full-layer tape-out will be made from ``pac_v2``, the low-power design with
+the metal change's function and spare cells. Because the ID version
+identifies the function and not the database, ``pac_metal_eco`` and
+``pac_v2`` read the same ID, and software tells them apart by the chip's
+own identification (Hearst-PAC Interface Specification, section 3.3).
+
+The role of every revision is listed below.
+
+====================  ====================================================  ==========  ===============
+Revision              Database role                                         ID version  STATUS.REJECTED
+====================  ====================================================  ==========  ===============
+``pac``               current stepping's tape-out                           0x01        no
+``pac_eco``           next stepping's hold and transition ECO, the start    0x01        no
+                      of ``pac_eco_spares``
+``pac_eco_spares``    next stepping's tape-out                              0x01        no
+``pac_metal_eco``     next stepping's metal-only change on                  0x02        yes
+                      ``pac_eco_spares``
+``pac_125``           125 MHz grade, a tape-out of its own (section 8)      0x01        no
+``pac_lp``            low-power revision with the base's function           0x01        no
+                      (section 13), the design that ``pac_v2`` builds on
+``pac_v2``            next full-layer tape-out                              0x02        yes
+====================  ====================================================  ==========  ===============
+
 7. Sign-off
 ===========
 

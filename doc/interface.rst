@@ -313,15 +313,21 @@ Revision              ID version  ID reset     STATUS bit [4]
 ``pac``               0x01        0x5AC1_010L  reserved: reads 0, writes ignored
 ``pac_eco``           0x01        0x5AC1_010L  reserved: reads 0, writes ignored
 ``pac_eco_spares``    0x01        0x5AC1_010L  reserved: reads 0, writes ignored
-``pac_125``           0x01        0x5AC1_010L  reserved: reads 0, writes ignored
 ``pac_metal_eco``     0x02        0x5AC1_020L  REJECTED
+``pac_125``           0x01        0x5AC1_010L  reserved: reads 0, writes ignored
+``pac_lp``            0x01        0x5AC1_010L  reserved: reads 0, writes ignored
+``pac_v2``            0x02        0x5AC1_020L  REJECTED
 ====================  ==========  ===========  ==================================
 
 With L = 5, ID reads 0x5AC1_0105 where the version is 0x01 and 0x5AC1_0205
-where it is 0x02. Software tells the revisions apart by the version alone.
+where it is 0x02. The version identifies the function and not the database
+that a revision is built from. Software reads it to learn whether
+STATUS.REJECTED is present. Revisions of one version read the same ID, as
+``pac_metal_eco`` and ``pac_v2`` do, and can be told apart only by other
+means, such as the chip's own identification.
 
-STATUS.REJECTED, in ``pac_metal_eco`` only, follows the rules of bits [0]
-to [3]:
+STATUS.REJECTED is present in the two revisions of version 0x02,
+``pac_metal_eco`` and ``pac_v2``, and follows the rules of bits [0] to [3]:
 
 - It is set on every ``clk`` edge on which REJECTS counts up, that is, for
   every pair of a processed line with no accepted window (section 2.5). A
