@@ -133,6 +133,7 @@ $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS), \
 SURVEY_TABLES     = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(1)/survey/$(mode)_$(corner).tsv))
 GRADE_SURVEY_DIR := build/pac_125/eco/after
 LP_SURVEY_DIR    := build/pac_lp/eco/after
+V2_SURVEY_DIR    := build/pac_v2/eco/after
 
 .PHONY: transition-survey
 transition-survey: $(call SURVEY_TABLES,$(ECO_DIR)/before) $(call SURVEY_TABLES,$(ECO_DIR)/after) \
@@ -141,4 +142,5 @@ transition-survey: $(call SURVEY_TABLES,$(ECO_DIR)/before) $(call SURVEY_TABLES,
 	    --revision pac=$(ECO_DIR)/before/survey --revision pac_eco=$(ECO_DIR)/after/survey \
 	    --revision pac_eco_spares=$(SPARES_DIR)/survey --revision pac_metal_eco=$(METAL_DIR)/survey \
 	    $(if $(wildcard $(GRADE_SURVEY_DIR)/survey),--revision pac_125=$(GRADE_SURVEY_DIR)/survey) \
-	    $(if $(wildcard $(LP_SURVEY_DIR)/survey),--revision pac_lp=$(LP_SURVEY_DIR)/survey)
+	    $(if $(wildcard $(LP_SURVEY_DIR)/survey),--revision pac_lp=$(LP_SURVEY_DIR)/survey) \
+	    $(if $(wildcard $(V2_SURVEY_DIR)/survey),--revision pac_v2=$(V2_SURVEY_DIR)/survey)

@@ -184,6 +184,11 @@ v2-test: v2-sources
 v2-signoff: layout v2-final
 	$(SIGNOFF) run $(V2_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# The committed picture of the routed revision.
+.PHONY: v2-picture
+v2-picture: v2-final
+	$(V2_MAKE) $(V2_ON_ECO) readme-picture
+
 # The hand-off views, written and read back as the ECO's are. In the top
 # make, `make views` writes them after the low-power revision's.
 v2-views: v2-sources
