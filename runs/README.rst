@@ -32,6 +32,7 @@ Run   Commit     Stage reached      WNS (ns)   TNS (ns)  Hold (ns)  Overflow    
 13    c687cde    release 1.2 [8]    +0.25      0         +0.05      0 [6]        0      0.87 [8]      r13_release_1_2
 14    7616d20    low-power [9]      +0.49      0         +0.09      0 [6]        0      0.79          r14_low_power
 15    292f763    release 1.3 [10]   +0.25      0         +0.05      0 [6]        0      0.79 [10]     r15_release_1_3
+16    0c22080    version 2 [11]     +0.44      0         +0.09      0 [6]        0      0.79          r16_version_2
 ====  =========  =================  =========  ========  =========  ===========  =====  ============  ==================
 
 Notes:
@@ -72,3 +73,6 @@ Notes:
     revision, identical to its layout of run 14. Slack is the worst of the
     six (grade's setup, ECO's hold), and area that of the low-power
     revision.
+11. Version 2 in full layers, ``pac_v2``, signed off in a whole run with
+    10 jobs after a first whole run had failed on the slew at the SRAMs'
+    tied-off inputs.
