@@ -12,9 +12,11 @@ through the plan: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's
 own hazards. Only faults shown by a failing case are kept. The fixes are part
 of the Hearst-PAC Design Plan and the Hearst-PAC Interface Specification.
-Faults found later in the design and the flow are listed in section 4,
-those found in the plan of the 125 MHz grade in section 5, and those found
-in the plan of the spare cells and the metal-only change in section 6.
+Faults found later in the design and the flow are listed in section 4.
+Those found in the plans of later revisions are listed by revision: the
+125 MHz grade in section 5, the spare cells and the metal-only change in
+section 6, the low-power revision in section 7 and version 2 in full
+layers in section 8.
 
 Bench runs are named by the testbench's ``+test`` argument. Layout findings
 are covered by the floorplan check that CI runs
@@ -702,7 +704,106 @@ module proofs, its run record and its check scripts.
      - ``make lp-patch-checks``, ``make test-lp-patch-checks``,
        ``make lp-mutant-tests`` and ``make test-lp-mutant-tests`` (CI)
 
-8. Checked without fault
+8. Findings on version 2 in full layers
+=======================================
+
+The plan of version 2 in full layers (Hearst-PAC Design Plan, section 10)
+and its locked limits were read against the low-power revision's run
+record, the floorplan script, the released revisions' flows and the
+specification's revision table. A square outline for a second SoC was
+planned first and dropped, because ten of these SRAMs cannot stand in a
+square at 55% without a row of three macros across the block. V1 to V4 were
+found in the plan. V5 to V7 were found on the revision's layouts, and 25
+and 26 on release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The Interface Specification, section 3.3, listed five revisions
+       without ``pac_lp``, gave REJECTED to ``pac_metal_eco`` alone and said
+       that software tells the revisions apart by the version, which fails
+       once ``pac_v2`` reads 0x5AC1_0205 as the metal revision does.
+     - minor
+     - Section 3.3 lists all seven revisions with their version and
+       REJECTED, names both revisions of version 0x02, and states that the
+       version identifies the function, not the database.
+     - the metal change's cases on ``pac_v2`` (``make v2-patch-checks``,
+       CI) and the specification's table
+   * - V2
+     - Direct drive by the inferred gates was overstated. ``sdlclkp_4``
+       drives at most about 35 fF under the tree's 0.2 ns build target, so
+       only gates of about 8 to 10 close flops qualify.
+     - minor
+     - Each inferred gate is judged from its load before the tree: the
+       flops' clock pins and 1.5 times their span in wire at the clock
+       layer's 0.215 fF/um. 40 gates with 322 flops qualify, and the tree
+       builder keeps their nets and balances them with the rest.
+     - sign-off's clock items, ``make v2-check-clock-tree`` (CI) and run 16
+   * - V3
+     - The die figures did not match 55%, and for the revision's cells the
+       core falls in the band of 2,592 to 2,611 um where the floorplan's row
+       search stopped with an error.
+     - minor
+     - Past its first step the search also tries one routing cell away
+       from the channel and then further cells either way, up to
+       ``pin_edge_steps`` (1 by default, 3 for ``pac_v2``). The revision's
+       die is 1,759.04 x 2,630.24 um and it routes at 54.8%.
+     - ``make v2-check-floorplan`` (CI), sign-off's die goals, and the
+       released revisions' DEFs, byte-identical at commit 57f05a0
+   * - V4
+     - The changes of ``pac_v2`` sit in scripts that the released flows
+       read, so no released revision has unchanged inputs, and CI was
+       already 28 minutes.
+     - minor
+     - Every change is a setting whose default is the released path, a
+       hook, or a script of its own, and the released flows stay in CI.
+     - the released netlists and DEFs rebuilt byte-identical, and CI's
+       time in the Integration Notes, section 14.6
+   * - V5
+     - On the first layout the core reset's buffer chains reached the
+       lanes' ``first_lag`` registers after their recovery time, -0.53 ns
+       after routing, and setup repair took back its changes there.
+     - serious
+     - After the tree, the reset's buffers are built again on the final
+       placement and setup is repaired once more.
+     - sign-off's slack items, run 16
+   * - V6
+     - A ``buf_2`` drove the tied-off port 1 inputs of two SRAMs over
+       1,035 um, 1.657 ns at ss_100C_1v60. Repair sees a constant there
+       and leaves the net alone.
+     - serious
+     - After the tree every buffer that drives a tied-off SRAM input is
+       made a ``buf_16``.
+     - sign-off's electrical items, run 16
+   * - V7
+     - Stepping the pin edges of channels B and C into the channels took
+       16% of their rows, and the west strip routed at 65.7%, over its
+       65% cap.
+     - minor
+     - The search steps one routing cell away from the channel first.
+       The strip routes at 61.6%.
+     - ``make v2-check-floorplan`` (CI)
+   * - 25
+     - The Interface Specification, section 3.3, omitted ``pac_lp`` and
+       said software tells the revisions apart by the version alone.
+     - minor
+     - as V1
+     - as V1
+   * - 26
+     - CI ran 28 minutes at e230931 with six revisions, close to its aim.
+     - minor
+     - The ``pac_v2`` track runs beside the others, and CI's time on a
+       clean clone is measured with it.
+     - CI's time in the Integration Notes, section 14.6
+
+9. Checked without fault
 ========================
 
 These parts of the plan were recomputed and found correct: bank packing and

@@ -1197,3 +1197,73 @@ heights from 2,592 to 2,611 um, which is where 55% falls for the revision's
 netlist. The next core that places them is 2,613.9 um high, and the
 revision routes at 54.2% there (816,792 um2 with taps on the signed-off
 layout of run 14).
+
+10. Version 2 in full layers
+============================
+
+Version 2 in full layers, ``pac_v2``, is the database for the next
+full-layer tape-out. It is the low-power revision of section 9 with the
+function of the metal-only change of section 8.3 (STATUS.REJECTED and ID
+version 0x02) and the spare groups of section 8.2. Its RTL is the frozen
+RTL with the low-power patches and then the metal change's patch applied to
+a copy, and its targets are the low-power revision's.
+
+10.1 Outline
+------------
+
+The die is sized from the revision's own routed cells, spares included, at
+55% on a 3:2 upright core by the base's floorplan script, with the base's
+macro rows, pin edges and pin order. The spare groups add about 6,500 um2
+and the classes of section 10.2 take about 6,000 um2 away, so the routed
+cells are planned at about 817,000 um2 with taps, within 1% of the
+low-power revision's 816,792 um2.
+
+======================  ==========================================  ======================
+Item                    Arithmetic                                  Result
+======================  ==========================================  ======================
+Routed cells            planned, with taps and spares               about 817,000 um2
+Cell region at 55%      817,000 / 0.55                              about 1.485 mm2
+Core                    cell region with the macros and halos       about 1,738 x 2,608 um
+Die                     core + 2 x 10.12 um by core + 2 x 10.88 um  about 1,758 x 2,629 um
+Die area                                                            about 4.62 mm2
+======================  ==========================================  ======================
+
+The low-power revision's die of 1,762 x 2,636 um would hold 828,300 um2 at
+55%, so it does not serve. The planned core height lies in the band of
+2,592 to 2,611 um in which a row's pin edge stays within 3 um of a met5
+strap both where it snaps and one routing cell into its channel. For this
+revision the row search also tries one routing cell away from the channel,
+into the row's 20 um gap or the north margin, and then further cells either
+way, up to three. Stepping into the channels instead took 16% of the rows
+of channels B and C, and the west strip then routed over its 65% cap.
+
+10.2 Layout cells removed at their cause
+----------------------------------------
+
+The three classes of the low-power revision's layout that have a cause
+that can be removed are listed below with the change and the planned
+saving.
+
+=======================================  ===========================================  ==============================
+Class in ``pac_lp``                      Change in ``pac_v2``                         Estimate
+=======================================  ===========================================  ==============================
+715 hold buffers on scan links between   chains ordered by clock gate first and by    hold buffers from 0.809% to
+flops under different inferred gates     location within a gate                       about 0.44% of the cell area
+948 clock cells below inferred gates     a gate drives its flops directly where its   at most 366 inverters, about
+                                         load is at most 35 fF on ``sdlclkp_4``       3,300 um2 and 0.3 mW
+35 test-pin repairs in the closing       repair after the tree with the case          no area, the cells move
+rounds                                   analysis of ``scan_en`` and ``test_mode``    before routing
+                                         lifted
+=======================================  ===========================================  ==============================
+
+A gate that drives its flops directly must keep its output under the
+tree's 0.2 ns build target at ss_100C_1v60 and the register clock pins
+under 150 ps at tt_025C_1v80. ``sdlclkp_4`` reaches 150 ps at tt at about
+47 fF and stays under the build target at about 35 fF, and 16 flops over a
+60 um cluster are already about 71 fF, so only gates of about 8 to 10 close
+flops qualify. The choice is made gate by gate from the load.
+
+Spare groups follow section 8.2 on the same 220 um grid with four groups
+around each of ``u_regs``, ``u_ctrl`` and ``u_update``. They are placed in
+free sites after placement and before routing, so they are routed with the
+rest, and the closing rounds leave them as they are.
