@@ -33,7 +33,8 @@ section 6.1, and release 1.3 the low-power revision ``pac_lp`` of section
 
 Figures here are planned values, except the power and drop of section 4.2,
 the grade's figures in section 8, the figures of section 9 and those of the
-low-power revision in section 13, which are measured. The measured figures
+low-power revision in section 13 and of version 2 in section 14, which are
+measured. The measured figures
 of every revision in release 1.3 are given in section 9.4, and the figures
 of each run with the runs.
 
@@ -1004,8 +1005,9 @@ sign-off runs take ``SIGNOFF_CORES`` jobs, 10 by default (for example
 12. Open items
 ==============
 
-Every revision of release 1.3 is signed off, and nothing stands in
-``signoff/pending`` or ``tb/pending``. The points below remain open.
+Every revision of release 1.3 and ``pac_v2`` is signed off, and nothing
+stands in ``signoff/pending`` or ``tb/pending``. The points below remain
+open.
 
 - Power, static drop and the timing of paths into and out of the SRAMs
   rest on the SRAM's typical-only view and are estimates.
@@ -1055,6 +1057,21 @@ Every revision of release 1.3 is signed off, and nothing stands in
   Specification, section 5.3. No test with allowed stimulus kills
   106, because the first clock edge under reset clears the flag that lost
   its reset (``make test-lp-mutant-tests``).
+- ``pac_v2`` keeps 27 test-pin cells that its closing rounds add to the
+  ``scan_en`` tree. The repair after its tree read the test nets without
+  their wires, because nets held constant carry no wire estimate. Trial
+  layouts that estimate them again cut the cells to 18, or to 5 with a
+  margin on the test nets, at 0.13 to 0.15 ns of setup at the closing
+  rounds, and the change is left for the next layout (runs/r16_version_2.rst,
+  section 4.3).
+- Of its clock cells below inferred gates, only those of the 40 gates that
+  drive their 8 or 9 flops directly are gone (104 of 948). 171 of its 712
+  hold buffers sit at output ports, mainly ``corr_data``, where the
+  low-power revision has none, and their cause was not traced beyond an
+  earlier clock at the ``corr_data`` registers.
+- Its setup repair after the core reset is built again adds 1,068 cells
+  (1.13 mW). A trial layout without it ended the closing rounds at
+  +0.184 ns of setup, against +0.357 ns.
 
 13. Low-power revision
 ======================
@@ -1149,3 +1166,114 @@ order with the base's routed DEF. Its die is a locked goal of 4,590,000 to
 4,650,000 um2, and its standard-cell power over the workload a goal of at
 most 95 mW. ``make signoff`` builds the revision and runs its whole
 sign-off and its project checks after the grade's.
+
+14. Version 2 in full layers
+============================
+
+14.1 What stays and what changes
+--------------------------------
+
+Version 2 in full layers, ``pac_v2``, is the database for the next
+full-layer tape-out (section 6.9). It has the low-power revision's design,
+cycle timing at every port, ports, pin edges and pin order, clocks, port
+delays, scan chains, resets and guard band, and the metal revision's
+function: STATUS bit 4 REJECTED and ID version 0x02 (Hearst-PAC Interface
+Specification, section 3.3). Its outline, cells, wires and spare cells are
+its own. The figures below come from its sign-off run at commit 0c22080
+and its ``make v2-checks`` (runs/r16_version_2.rst).
+
+===============================  ==========================  ============================================
+Item                             pac_lp                      pac_v2
+===============================  ==========================  ============================================
+Function                         the base's, ID 0x5AC1_0105  STATUS.REJECTED, ID 0x5AC1_0205
+Die                              1,762.26 x 2,635.68 um      1,759.04 x 2,630.24 um (4.627 mm2)
+Pin edges and order              the base's                  the base's; west pins 19.04 um lower
+Flops                            13,345                      13,346, and 76 spare flops in no chain
+Clock gates                      12 instantiated,            12 instantiated, 259 inferred, 40 of them
+                                 259 inferred                driving their flops directly
+Spare cells                      none                        38 groups, 532 cells, 5,134.9 um2
+Scan chains                      ordered by location         ordered by clock gate, then by location
+===============================  ==========================  ============================================
+
+Every pin keeps the base's edge, layer and order, placed from the base's
+pin table. North and south pins lie at the base's distance from the west
+edge. West pins keep their distance from ``clk``, which lies at the middle
+of the west edge, so each is 19.04 um lower than in the base. The chip
+takes the exact places from the revision's LEF.
+
+The spare groups lie on the 220 um grid of the spares revision with four
+groups around each of ``u_regs``, ``u_ctrl`` and ``u_update``. Their
+inputs are tied to the group's ``conb_1``, their outputs are open, their
+flops' clocks are tied, and they are in no scan chain. Every spare is named
+``spare_g*``, and the group table is written to
+``build/pac_v2/reports/spares.tsv``.
+
+14.2 Clocks and budgets
+-----------------------
+
+The outside delays are the base's, and the port budgets count from the mean
+clock arrival at the block's registers: 3.683 ns at ss_100C_1v60, 2.035 ns
+at tt_025C_1v80 and 1.364 ns at ff_n40C_1v95 for ``clk``. The project's
+clock-tree check over every sink of ``clk`` measures 3.818 ns of insertion
+and 0.348 ns of skew at ss_100C_1v60, and sign-off reads at most 107.0 ps
+at the register clock pins at tt_025C_1v80.
+
+14.3 Power
+----------
+
+The revision's power was read by sign-off at tt_025C_1v80 in ``func`` over
+the workload run from 0 to ``idle_end_ns``. The SRAM figures rest on the
+SRAM's typical-only view and are estimates.
+
+============================================  ==========  ==========
+Figure                                        pac_lp      pac_v2
+============================================  ==========  ==========
+Block                                         148.2 mW    148.5 mW
+Standard cells (goal at most 95 mW)           87.2 mW     87.4 mW
+SRAMs (estimate)                              61.0 mW     61.0 mW
+Standard cells, idle with the clock running   2.341 mW    2.714 mW
+============================================  ==========  ==========
+
+The chip joins the supply at both ends of every met5 strap.
+``signoff/pac_v2.sources.toml``, written from the revision's routed
+layout, lists 96 feed points on ``VDD`` and 96 on ``VSS``. The static drop
+at the strap ends is 0.22% on ``VDD`` and 0.23% on ``VSS``.
+
+14.4 Views
+----------
+
+``make views`` writes and reads back the revision's views after the
+low-power revision's, and ``make v2-views`` writes them alone. They are
+written from the revision's final database, ``build/pac_v2/eco/6_finish.odb``,
+with ``constraints/pac_lp_func.sdc`` and ``constraints/pac_lp_shift.sdc``,
+into ``build/pac_v2/eco/views/``, under the file names of section 6 and by
+the same sessions, one corner each. They are read back by the checks of
+section 6.5 but the comparison of abstracts, since the revision's outline
+differs.
+
+14.5 Sign-off
+-------------
+
+The configuration is ``signoff/pac_v2.toml``. It includes the locked
+targets in ``signoff/pac_v2.limits.toml`` and the feed points in
+``signoff/pac_v2.sources.toml``, and compares the revision's ports and pin
+order with the base's routed DEF. Its die is a locked goal of 4,590,000 to
+4,660,000 um2 with a height over width of 1.48 to 1.52, and its
+standard-cell power over the workload a goal of at most 95 mW. ``make
+signoff`` builds the revision and runs its whole sign-off and ``make
+v2-checks`` after the low-power revision's.
+
+14.6 Continuous integration
+---------------------------
+
+CI runs the base, its ECO, the spares, the metal change and the grade in
+one track, and the low-power revision and ``pac_v2`` each in a track of its
+own beside it, all through routing and their checks. The ``pac_v2`` track
+(bench, the stack's checks and their wrong stacks, synthesis, routing with
+the closing rounds, and its layout checks, 13 steps) was timed first and
+took 449 s, against 982 s for the low-power track, so it ends well within
+the main track. ``.ci/run`` on a clean clone of commit 6902dc4 with an
+empty ``HOME`` and 8 jobs passed 94 of 94 steps in 1,564 s (26.1 min),
+while a release run and trial layouts shared the machine. Every released
+revision therefore stays in CI, and no input comparison with release 1.3
+takes its place.

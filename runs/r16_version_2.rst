@@ -202,6 +202,34 @@ fell by 104 cells. The repair after the tree with the case analysis lifted
 added 9 cells to the ``scan_en`` tree, and the closing rounds still added
 27 on extracted wires, so that class is reduced, not removed.
 
+Trial layouts from the same placement found the cause of the rest. Nets
+held constant by the case analysis carry no wire estimate, and lifting the
+case analysis does not estimate them again, so the repair read the test
+pins' nets without their wires. The test pin of
+``g_lane[0].u_peak.clockgate$_1`` read 0.98 ns on the estimate after the
+tree and 1.20 ns routed at ss_100C_1v60. The trials are listed below; the
+first row is the signed-off layout.
+
+=========================================  ========  ==========  =========  ===========
+Repair after the tree, case lifted         Setup at  Test-pin    Test pins  Hold buffers
+                                           closing   cells of    over       in all
+                                           rounds    closing     0.85 ns
+                                                     rounds      routed
+=========================================  ========  ==========  =========  ===========
+before the reset rebuild, no new estimate  +0.357    27          333        712
+last, no new estimate                      +0.259    30          319        817
+last, wires estimated again                +0.231    18          101        912
+as above, then the test nets alone again   +0.208    5           24         901
+with a 25% slew margin
+=========================================  ========  ==========  =========  ===========
+
+Estimating the wires again removes most of the class, and a margin on the
+test nets alone removes nearly all of it, but in those layouts setup at the
+closing rounds fell by 0.13 to 0.15 ns and the hold buffers at SRAM inputs
+rose from 201 to 428 and 437 (289 with the repair moved alone), for a cause
+that was not traced. The signed-off layout keeps the first row, and the
+change is left for the next layout of the revision.
+
 4.4 Hold buffers by endpoint pin
 --------------------------------
 
@@ -269,9 +297,8 @@ func   gate enable  +1.207   +0.499   ``g_lane[3].u_lane.last_a``       ``g_lane
 
 - The cause of the 171 hold buffers at output ports was not traced beyond
   the earlier clock of the ``corr_data`` registers.
-- Why the repair after the tree left 27 test-pin cells to the closing
-  rounds was not traced. The placement estimate and the routed extraction
-  of those nets were not compared.
+- The fix for the test-pin class (section 4.3) was tried on trial layouts
+  only, and the rise of the SRAM-input hold buffers in them was not traced.
 - The setup repair after the core reset was rebuilt added 1,068 cells and
   1.13 mW. A layout without that repair, leaving setup to the route stage,
   was not tried.
