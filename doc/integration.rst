@@ -617,7 +617,7 @@ sign-off and its project checks after the base's and the ECO's.
 9.1 Clock tree and power of each revision
 -----------------------------------------
 
-The clock tree and the power of four revisions are compared below.
+The clock tree and the power of five revisions are compared below.
 Insertion and skew are those of the project's clock-tree check over every
 sink of ``clk``, the SRAM clock pins included, to which the limits apply.
 The sign-off command's figures over the registers alone follow on their own
@@ -625,23 +625,24 @@ lines. The figures come from the release run of release 1.1 at commit
 e69b3af (run 12), which gave those of release 1.0 for the base and the ECO
 and those of run 11 for the grade, and the release run of release 1.2 at
 commit c687cde (run 13) gave them again. The low-power revision's come
-from the release run of release 1.3 at commit 292f763 (run 15). The spares
-and the metal change follow in section 9.2. The grade's power is measured
+from the release run of release 1.3 at commit 292f763 (run 15), and those
+of ``pac_v2`` from its sign-off run and ``make v2-checks`` at commit
+0c22080 (run 16). The spares and the metal change follow in section 9.2. The grade's power is measured
 with ``clk`` at 8 ns.
 
-==============================================  =========  =========  =========  =========  =========
-Figure                                          Limit      Base       ECO        Grade      pac_lp
-==============================================  =========  =========  =========  =========  =========
-Clock insertion, every sink, ss                 4.5 ns     3.910 ns   4.063 ns   3.807 ns   3.904 ns
-Clock skew, every sink, ss                      0.6 ns     0.435 ns   0.447 ns   0.342 ns   0.391 ns
-Clock insertion, registers, ss (sign-off)                  3.881 ns   3.877 ns   3.693 ns   3.722 ns
-Clock skew, registers, ss (sign-off)                       0.378 ns   0.382 ns   0.395 ns   0.373 ns
-Clock pin slew, tt (sign-off)                   150 ps     97.5 ps    97.5 ps    100.3 ps   98.6 ps
-Power, full load, tt (sign-off)                            177.0 mW   177.0 mW   223.4 mW   148.2 mW
-Standard-cell power, busy, tt                              120.9 mW   119.5 mW   152.8 mW   91.8 mW
-Standard-cell power, idle, tt                              3.51 mW    3.49 mW    4.09 mW    2.34 mW
-Idle over busy standard-cell power              15%        2.9%       2.9%       2.7%       2.6%
-==============================================  =========  =========  =========  =========  =========
+==============================================  =========  =========  =========  =========  =========  =========
+Figure                                          Limit      Base       ECO        Grade      pac_lp     pac_v2
+==============================================  =========  =========  =========  =========  =========  =========
+Clock insertion, every sink, ss                 4.5 ns     3.910 ns   4.063 ns   3.807 ns   3.904 ns   3.818 ns
+Clock skew, every sink, ss                      0.6 ns     0.435 ns   0.447 ns   0.342 ns   0.391 ns   0.348 ns
+Clock insertion, registers, ss (sign-off)                  3.881 ns   3.877 ns   3.693 ns   3.722 ns   3.683 ns
+Clock skew, registers, ss (sign-off)                       0.378 ns   0.382 ns   0.395 ns   0.373 ns   0.375 ns
+Clock pin slew, tt (sign-off)                   150 ps     97.5 ps    97.5 ps    100.3 ps   98.6 ps    107.0 ps
+Power, full load, tt (sign-off)                            177.0 mW   177.0 mW   223.4 mW   148.2 mW   148.5 mW
+Standard-cell power, busy, tt                              120.9 mW   119.5 mW   152.8 mW   91.8 mW    92.1 mW
+Standard-cell power, idle, tt                              3.51 mW    3.49 mW    4.09 mW    2.34 mW    2.71 mW
+Idle over busy standard-cell power              15%        2.9%       2.9%       2.7%       2.6%       2.9%
+==============================================  =========  =========  =========  =========  =========  =========
 
 The base's clock-tree check reads the layout's own extraction at every
 corner, and the ECO's and the grade's read each corner's extraction by
