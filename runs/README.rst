@@ -33,6 +33,7 @@ Run   Commit     Stage reached      WNS (ns)   TNS (ns)  Hold (ns)  Overflow    
 14    7616d20    low-power [9]      +0.49      0         +0.09      0 [6]        0      0.79          r14_low_power
 15    292f763    release 1.3 [10]   +0.25      0         +0.05      0 [6]        0      0.79 [10]     r15_release_1_3
 16    0c22080    version 2 [11]     +0.44      0         +0.09      0 [6]        0      0.79          r16_version_2
+17    855fdba    release 1.4 [12]   +0.25      0         +0.05      0 [6]        0      0.79 [12]     r17_release_1_4
 ====  =========  =================  =========  ========  =========  ===========  =====  ============  ==================
 
 Notes:
@@ -76,3 +77,8 @@ Notes:
 11. Version 2 in full layers, ``pac_v2``, signed off in a whole run with
     10 jobs after a first whole run had failed on the slew at the SRAMs'
     tied-off inputs.
+12. The release run of the seven revisions, each signed off with the
+    release bars: the six of release 1.3, byte-identical to it, and
+    version 2 in full layers, identical to its layout of run 16. Slack is
+    the worst of the seven (grade's setup, ECO's hold), and area that of
+    version 2.
