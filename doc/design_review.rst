@@ -756,7 +756,7 @@ and 26 on release 1.3.
        ``pin_edge_steps`` (1 by default, 3 for ``pac_v2``). The revision's
        die is 1,759.04 x 2,630.24 um and it routes at 54.8%.
      - ``make v2-check-floorplan`` (CI), sign-off's die goals, and the
-       released revisions' DEFs, byte-identical at commit 57f05a0
+       released revisions' DEFs, byte-identical in run 17
    * - V4
      - The changes of ``pac_v2`` sit in scripts that the released flows
        read, so no released revision has unchanged inputs, and CI was
@@ -764,7 +764,8 @@ and 26 on release 1.3.
      - minor
      - Every change is a setting whose default is the released path, a
        hook, or a script of its own, and the released flows stay in CI.
-     - the released netlists and DEFs rebuilt byte-identical, and CI's
+     - the released netlists and DEFs rebuilt byte-identical at commit
+       57f05a0 and in the release run of release 1.4 (run 17), and CI's
        time in the Integration Notes, section 14.6
    * - V5
      - On the first layout the core reset's buffer chains reached the

@@ -28,14 +28,15 @@ section 6 gives the views of each and what differs between them. A 125 MHz
 grade of the block, ``pac_125``, is a tape-out of its own with a slightly
 larger die; section 8 gives what differs for it. Release 1.1 holds all
 three. Release 1.2 adds the spares revision and the metal revision of
-section 6.1, and release 1.3 the low-power revision ``pac_lp`` of section
-13. Section 10 lists the releases.
+section 6.1, release 1.3 the low-power revision ``pac_lp`` of section 13,
+and release 1.4 version 2 in full layers ``pac_v2`` of section 14. Section
+10 lists the releases.
 
 Figures here are planned values, except the power and drop of section 4.2,
 the grade's figures in section 8, the figures of section 9 and those of the
 low-power revision in section 13 and of version 2 in section 14, which are
 measured. The measured figures
-of every revision in release 1.3 are given in section 9.4, and the figures
+of every revision in release 1.4 are given in section 9.4, and the figures
 of each run with the runs.
 
 1. Pins
@@ -449,8 +450,19 @@ revision's (``build/pac_lp/eco/views/``, from
 ``constraints/pac_lp_shift.sdc``), which holds the files of section 6.6
 under the same names (section 13.4).
 
-6.9 Tape-out databases
-----------------------
+6.9 Views of release 1.4
+------------------------
+
+Release 1.4 hands off seven sets of views, one for each revision, each
+written and read back by ``make views`` in the release run from commit
+855fdba. The six sets of release 1.3 are built from layouts that are
+byte-identical to those of release 1.3. The new set is that of ``pac_v2``
+(``build/pac_v2/eco/views/``, from ``build/pac_v2/eco/6_finish.odb``, with
+``constraints/pac_lp_func.sdc`` and ``constraints/pac_lp_shift.sdc``), which
+holds the files of section 6.6 under the same names (section 14.4).
+
+6.10 Tape-out databases
+-----------------------
 
 Each stepping of the chip is taped out from the database of one revision.
 The current stepping is taped out from ``pac``. The next stepping is taped
@@ -724,18 +736,23 @@ Low-power revision's whole sign-off with ``--record``  7616d20  10              
 ``.ci/run``                                            0a8264a  8              25 min         77 steps, 15 of them for the
                                                                                               low-power revision beside the rest
 ``.ci/run``                                            e230931  8              28 min         80 steps, beside a release run
+Version 2's whole sign-off with ``--record``           0c22080  10                            15 min, in the project's checkout
+``.ci/run``                                            6902dc4  8              26 min         94 steps, 13 of them for ``pac_v2``,
+                                                                                              beside a release run
+``make release``, release 1.4                          855fdba  10             186 min        15 to 18 min each, seven
 =====================================================  =======  =============  =============  ==============================
 
-9.4 Targets of release 1.3
+9.4 Targets of release 1.4
 --------------------------
 
 The targets of each revision and the figures measured against them are
 listed in this section. Every figure comes from the release run of release
-1.3 at commit 292f763 (runs/r15_release_1_3.rst) unless the Run column
-names another run. That run gave every figure of the first five revisions
-that the release run of release 1.2 gave. Figures that rest on the SRAM's
+1.4 at commit 855fdba (runs/r17_release_1_4.rst) unless the Run column
+names another run. That run gave every figure of the first six revisions
+that the release run of release 1.4 gave, and every figure of ``pac_v2``
+that its sign-off of run 16 gave, but the simulators' run time. Figures that rest on the SRAM's
 typical-only view (power, drop, timing of paths at the SRAMs) are
-estimates. The verdicts of the six sign-off runs are given in section
+estimates. The verdicts of the seven sign-off runs are given in section
 10.2.
 
 The base is the current stepping's revision, signed off by
@@ -745,26 +762,26 @@ below.
 ================================================  =====================================  ======================================  =======================================
 Target                                            Limit                                  Measured                                Run
 ================================================  =====================================  ======================================  =======================================
-Setup slack, both modes, all corners              >= 0                                   +0.602 ns (ss_100C_1v60)                release 1.3
-Hold slack, both modes, all corners               >= 0                                   +0.072 ns (ff_n40C_1v95)                release 1.3
-Maximum transition, worst cell pin, data / clock  1.5 ns                                 1.299 / 0.225 ns, both at ss_100C_1v60  release 1.3, ``make transition-survey``
-Clock insertion and skew, every sink of clk, ss   <= 4.5 ns, <= 0.6 ns                   3.910 ns, 0.435 ns                      release 1.3, clock-tree check
-Line interval beyond 12,100/L                     <= 1,475 cycles                        1,056                                   release 1.3
-Latency beyond 12,100/L                           <= 375 cycles                          285                                     release 1.3
-Hold-buffer area                                  < 2%                                   0.395%                                  release 1.3
-Static drop per rail (estimate)                   <= 3%                                  0.28% (5.1 mV)                          release 1.3
-Power, full load, tt (estimate)                                                          177.0 mW                                release 1.3
-Idle over busy standard-cell power                <= 15%                                 2.9%                                    release 1.3, idle-power check
-Utilization, routed (plan's definition)           55% +/- 1                              54.4%                                   release 1.3
-Region density                                    <= 65%                                 61.0% at most                           release 1.3
-Die area                                          4.72 to 4.81 mm2                       4.764 mm2 (1,785.26 x 2,668.32 um)      release 1.3
-Router DRC, antennas, DRC deck, LVS               clean                                  clean                                   release 1.3
-Bench on RTL, gate-level simulation               pass                                   11 runs, 22 of 22                       release 1.3
-Coverage                                          90%                                    pass                                    release 1.3
-Mutants, all modules / control                    85%, 70%                               28 of 30, 18 of 20                      release 1.3
-Equivalence to RTL                                proved                                 synthesized and routed                  release 1.3
-Scan shift through every chain                    pass                                   14 chains, 15,460 flops                 release 1.3
-Cells as placed                                   ceiling 140,000, planned about 70,000  71,191                                  release 1.3
+Setup slack, both modes, all corners              >= 0                                   +0.602 ns (ss_100C_1v60)                release 1.4
+Hold slack, both modes, all corners               >= 0                                   +0.072 ns (ff_n40C_1v95)                release 1.4
+Maximum transition, worst cell pin, data / clock  1.5 ns                                 1.299 / 0.225 ns, both at ss_100C_1v60  release 1.4, ``make transition-survey``
+Clock insertion and skew, every sink of clk, ss   <= 4.5 ns, <= 0.6 ns                   3.910 ns, 0.435 ns                      release 1.4, clock-tree check
+Line interval beyond 12,100/L                     <= 1,475 cycles                        1,056                                   release 1.4
+Latency beyond 12,100/L                           <= 375 cycles                          285                                     release 1.4
+Hold-buffer area                                  < 2%                                   0.395%                                  release 1.4
+Static drop per rail (estimate)                   <= 3%                                  0.28% (5.1 mV)                          release 1.4
+Power, full load, tt (estimate)                                                          177.0 mW                                release 1.4
+Idle over busy standard-cell power                <= 15%                                 2.9%                                    release 1.4, idle-power check
+Utilization, routed (plan's definition)           55% +/- 1                              54.4%                                   release 1.4
+Region density                                    <= 65%                                 61.0% at most                           release 1.4
+Die area                                          4.72 to 4.81 mm2                       4.764 mm2 (1,785.26 x 2,668.32 um)      release 1.4
+Router DRC, antennas, DRC deck, LVS               clean                                  clean                                   release 1.4
+Bench on RTL, gate-level simulation               pass                                   11 runs, 22 of 22                       release 1.4
+Coverage                                          90%                                    pass                                    release 1.4
+Mutants, all modules / control                    85%, 70%                               28 of 30, 18 of 20                      release 1.4
+Equivalence to RTL                                proved                                 synthesized and routed                  release 1.4
+Scan shift through every chain                    pass                                   14 chains, 15,460 flops                 release 1.4
+Cells as placed                                   ceiling 140,000, planned about 70,000  71,191                                  release 1.4
 ================================================  =====================================  ======================================  =======================================
 
 The ECO is the next stepping's revision, signed off by
@@ -774,18 +791,18 @@ below.
 ==================================================  ====================  ======================================  =======================================
 Target                                              Limit                 Measured                                Run
 ==================================================  ====================  ======================================  =======================================
-Setup slack, both modes, all corners                >= 0                  +0.606 ns                               release 1.3
-Hold slack with 0.06 ns uncertainty                 >= 0                  +0.049 ns (ff_n40C_1v95)                release 1.3
-Maximum transition, worst cell pin, data / clock    1.0 ns                0.949 / 0.251 ns, both at ss_100C_1v60  release 1.3, ``make transition-survey``
-Clock insertion and skew, every sink of clk, ss     <= 4.5 ns, <= 0.6 ns  4.063 ns, 0.447 ns                      release 1.3, clock-tree check
-Clock-tree slew at every pin of the tree            <= 1.0 ns             0.251 ns (ss)                           release 1.3
-Changed standard-cell instances                     <= 4%                 126 of 70,955 (0.178%)                  release 1.3
-Hold-buffer area                                    < 2%                  0.395%                                  release 1.3
-Ports, pins, outline, logic, clock tree, placement  unchanged             unchanged, 126 cells added              release 1.3
-Static drop per rail (estimate)                     <= 3%                 0.28% (5.1 mV)                          release 1.3
-Power, full load, tt (estimate)                                           177.0 mW                                release 1.3
+Setup slack, both modes, all corners                >= 0                  +0.606 ns                               release 1.4
+Hold slack with 0.06 ns uncertainty                 >= 0                  +0.049 ns (ff_n40C_1v95)                release 1.4
+Maximum transition, worst cell pin, data / clock    1.0 ns                0.949 / 0.251 ns, both at ss_100C_1v60  release 1.4, ``make transition-survey``
+Clock insertion and skew, every sink of clk, ss     <= 4.5 ns, <= 0.6 ns  4.063 ns, 0.447 ns                      release 1.4, clock-tree check
+Clock-tree slew at every pin of the tree            <= 1.0 ns             0.251 ns (ss)                           release 1.4
+Changed standard-cell instances                     <= 4%                 126 of 70,955 (0.178%)                  release 1.4
+Hold-buffer area                                    < 2%                  0.395%                                  release 1.4
+Ports, pins, outline, logic, clock tree, placement  unchanged             unchanged, 126 cells added              release 1.4
+Static drop per rail (estimate)                     <= 3%                 0.28% (5.1 mV)                          release 1.4
+Power, full load, tt (estimate)                                           177.0 mW                                release 1.4
 Idle over busy standard-cell power                  <= 15%                2.9%                                    run 10 at 01b9556
-Equivalence of the ECO netlist to the RTL           proved                proved                                  release 1.3
+Equivalence of the ECO netlist to the RTL           proved                proved                                  release 1.4
 ==================================================  ====================  ======================================  =======================================
 
 The spares revision is the ECO's layout with 48 groups of 14 spare cells in
@@ -798,15 +815,15 @@ targets and figures are listed below.
 =================================================  =====================  ======================================  =======================================
 Target                                             Limit                  Measured                                Run
 =================================================  =====================  ======================================  =======================================
-Setup / hold slack, hold with 0.06 ns uncertainty  >= 0                   +0.606 ns (ss) / +0.050 ns (ff)         release 1.3
-Maximum transition, worst cell pin, data / clock   1.0 ns                 0.949 / 0.251 ns, both at ss_100C_1v60  release 1.3, ``make transition-survey``
-Clock insertion and skew, every sink of clk, ss    <= 4.5 ns, <= 0.6 ns   4.064 ns, 0.444 ns                      release 1.3, clock-tree check
-Spares                                             about 1% of instances  48 groups, 672 cells, 6,486 um2         release 1.3, spares check
-ECO cells and spares against the base              <= 4%                  798 of 70,955 (1.125%)                  release 1.3
-Frozen against the ECO but for ``spare_*``         unchanged              unchanged                               release 1.3
-Hold-buffer area                                   < 2%                   0.392%                                  release 1.3
-Static drop per rail (estimate)                    <= 3%                  0.28%                                   release 1.3
-Power, full load, tt (estimate)                                           177.0 mW                                release 1.3
+Setup / hold slack, hold with 0.06 ns uncertainty  >= 0                   +0.606 ns (ss) / +0.050 ns (ff)         release 1.4
+Maximum transition, worst cell pin, data / clock   1.0 ns                 0.949 / 0.251 ns, both at ss_100C_1v60  release 1.4, ``make transition-survey``
+Clock insertion and skew, every sink of clk, ss    <= 4.5 ns, <= 0.6 ns   4.064 ns, 0.444 ns                      release 1.4, clock-tree check
+Spares                                             about 1% of instances  48 groups, 672 cells, 6,486 um2         release 1.4, spares check
+ECO cells and spares against the base              <= 4%                  798 of 70,955 (1.125%)                  release 1.4
+Frozen against the ECO but for ``spare_*``         unchanged              unchanged                               release 1.4
+Hold-buffer area                                   < 2%                   0.392%                                  release 1.4
+Static drop per rail (estimate)                    <= 3%                  0.28%                                   release 1.4
+Power, full load, tt (estimate)                                           177.0 mW                                release 1.4
 =================================================  =====================  ======================================  =======================================
 
 The metal revision adds STATUS bit 4 REJECTED and reads ID version 0x02
@@ -818,14 +835,14 @@ Plan, section 8.3), and is signed off by ``signoff/pac_metal_eco.toml`` with
 =================================================  ====================  ======================================  =======================================
 Target                                             Limit                 Measured                                Run
 =================================================  ====================  ======================================  =======================================
-Setup / hold slack, hold with 0.06 ns uncertainty  >= 0                  +0.606 ns (ss) / +0.050 ns (ff)         release 1.3
-Maximum transition, worst cell pin, data / clock   1.0 ns                0.949 / 0.251 ns, both at ss_100C_1v60  release 1.3, ``make transition-survey``
-Clock insertion and skew with the new sink, ss     <= 4.5 ns, <= 0.6 ns  4.064 ns, 0.444 ns                      release 1.3, clock-tree check
-Spares used, nets changed, wire added                                    11, 26, 1,157.6 um                      release 1.3, change check
-Cells, fill, met5 and via4                         unchanged             unchanged                               release 1.3
-Scan shift through every chain                     pass                  14 chains, 15,461 flops                 release 1.3
-Bench, coverage, mutants on the patched RTL        pass, 90%, 85% / 70%  11 runs, pass, 27 of 30 / 18 of 20      release 1.3
-Equivalence to the patched RTL                     proved                resynthesized and changed netlists      release 1.3
+Setup / hold slack, hold with 0.06 ns uncertainty  >= 0                  +0.606 ns (ss) / +0.050 ns (ff)         release 1.4
+Maximum transition, worst cell pin, data / clock   1.0 ns                0.949 / 0.251 ns, both at ss_100C_1v60  release 1.4, ``make transition-survey``
+Clock insertion and skew with the new sink, ss     <= 4.5 ns, <= 0.6 ns  4.064 ns, 0.444 ns                      release 1.4, clock-tree check
+Spares used, nets changed, wire added                                    11, 26, 1,157.6 um                      release 1.4, change check
+Cells, fill, met5 and via4                         unchanged             unchanged                               release 1.4
+Scan shift through every chain                     pass                  14 chains, 15,461 flops                 release 1.4
+Bench, coverage, mutants on the patched RTL        pass, 90%, 85% / 70%  11 runs, pass, 27 of 30 / 18 of 20      release 1.4
+Equivalence to the patched RTL                     proved                resynthesized and changed netlists      release 1.4
 =================================================  ====================  ======================================  =======================================
 
 The grade runs the same RTL with ``clk`` at 8.0 ns and the next stepping's
@@ -836,25 +853,25 @@ figures are listed below.
 ================================================  ==============================================  ======================================  =======================================
 Target                                            Limit                                           Measured                                Run
 ================================================  ==============================================  ======================================  =======================================
-Setup slack, both modes, all corners              >= 0                                            +0.252 ns (ss_100C_1v60)                release 1.3
-Hold slack with 0.06 ns uncertainty               >= 0                                            +0.062 ns (ff_n40C_1v95)                release 1.3
-Maximum transition, worst cell pin, data / clock  1.0 ns                                          0.850 / 0.249 ns, both at ss_100C_1v60  release 1.3, ``make transition-survey``
-Clock insertion and skew, every sink of clk, ss   <= 4.5 ns, <= 0.6 ns                            3.807 ns, 0.342 ns                      release 1.3, clock-tree check
-Clock-tree slew, ss / tt / ff                     <= 1.0 ns                                       0.249 / 0.145 / 0.100 ns                release 1.3, clock-tree check
-Line interval and latency beyond 12,100/L         <= 1,475, <= 375 cycles                         1,056 and 285                           release 1.3
-Hold-buffer area                                  < 2%                                            0.369%                                  release 1.3
-Static drop per rail (estimate)                   <= 3%                                           0.34% (6.09 mV)                         release 1.3
-Power, full load, tt (estimate)                                                                   223.4 mW                                release 1.3
-Idle over busy standard-cell power                <= 15%                                          2.7%                                    release 1.3, idle-power check
-Utilization, routed (plan's definition)           55% +/- 1                                       55.3%                                   release 1.3
-Region density                                    <= 65%                                          62.9% at most                           release 1.3
-Die area                                          4.76 to 4.82 mm2                                4.780 mm2 (1,787.56 x 2,673.76 um)      release 1.3
-Pin edges and order                               the base's                                      the base's                              release 1.3
-Router DRC, antennas, DRC deck, LVS               clean                                           clean                                   release 1.3
-Mutants, all modules / control                    85%, 70%                                        28 of 30, 18 of 20                      release 1.3
-Equivalence to RTL                                proved                                          synthesized and final                   release 1.3
-Scan shift, four-state simulation, gate rules     pass                                            pass                                    release 1.3
-Cells, synthesized / as placed                    ceiling 140,000, planned about 59,000 / 70,000  61,277 / 75,565                         release 1.3
+Setup slack, both modes, all corners              >= 0                                            +0.252 ns (ss_100C_1v60)                release 1.4
+Hold slack with 0.06 ns uncertainty               >= 0                                            +0.062 ns (ff_n40C_1v95)                release 1.4
+Maximum transition, worst cell pin, data / clock  1.0 ns                                          0.850 / 0.249 ns, both at ss_100C_1v60  release 1.4, ``make transition-survey``
+Clock insertion and skew, every sink of clk, ss   <= 4.5 ns, <= 0.6 ns                            3.807 ns, 0.342 ns                      release 1.4, clock-tree check
+Clock-tree slew, ss / tt / ff                     <= 1.0 ns                                       0.249 / 0.145 / 0.100 ns                release 1.4, clock-tree check
+Line interval and latency beyond 12,100/L         <= 1,475, <= 375 cycles                         1,056 and 285                           release 1.4
+Hold-buffer area                                  < 2%                                            0.369%                                  release 1.4
+Static drop per rail (estimate)                   <= 3%                                           0.34% (6.09 mV)                         release 1.4
+Power, full load, tt (estimate)                                                                   223.4 mW                                release 1.4
+Idle over busy standard-cell power                <= 15%                                          2.7%                                    release 1.4, idle-power check
+Utilization, routed (plan's definition)           55% +/- 1                                       55.3%                                   release 1.4
+Region density                                    <= 65%                                          62.9% at most                           release 1.4
+Die area                                          4.76 to 4.82 mm2                                4.780 mm2 (1,787.56 x 2,673.76 um)      release 1.4
+Pin edges and order                               the base's                                      the base's                              release 1.4
+Router DRC, antennas, DRC deck, LVS               clean                                           clean                                   release 1.4
+Mutants, all modules / control                    85%, 70%                                        28 of 30, 18 of 20                      release 1.4
+Equivalence to RTL                                proved                                          synthesized and final                   release 1.4
+Scan shift, four-state simulation, gate rules     pass                                            pass                                    release 1.4
+Cells, synthesized / as placed                    ceiling 140,000, planned about 59,000 / 70,000  61,277 / 75,565                         release 1.4
 ================================================  ==============================================  ======================================  =======================================
 
 The low-power revision runs the patched RTL of the Hearst-PAC Design Plan,
@@ -866,26 +883,60 @@ listed below.
 ================================================  ==============================================  ======================================  =======================================
 Target                                            Limit                                           Measured                                Run
 ================================================  ==============================================  ======================================  =======================================
-Standard-cell power, whole workload, tt           <= 95 mW                                        87.202 mW (estimate)                    release 1.3
-Setup slack, both modes, all corners              >= 0                                            +0.495 ns (ss_100C_1v60)                release 1.3
-Hold slack with 0.06 ns uncertainty               >= 0                                            +0.092 ns (ff_n40C_1v95)                release 1.3
-Maximum transition, worst cell pin, data / clock  1.0 ns                                          0.848 / 0.230 ns, both at ss_100C_1v60  release 1.3, ``make transition-survey``
-Clock insertion and skew, every sink of clk, ss   <= 4.5 ns, <= 0.6 ns                            3.904 ns, 0.391 ns                      release 1.3, clock-tree check
-Register clock pin slew, tt (sign-off)            <= 150 ps                                       98.6 ps                                 release 1.3
-Line interval and latency beyond 12,100/L         <= 1,475, <= 375 cycles                         1,056 and 285                           release 1.3
-Hold-buffer area                                  < 2%                                            0.809%                                  release 1.3
-Static drop per rail (estimate)                   <= 3%                                           0.29% (5.26 mV)                         release 1.3
-Power, full load, tt (estimate)                                                                   148.2 mW                                release 1.3
-Idle over busy standard-cell power                <= 15%                                          2.6%                                    release 1.3, idle-power check
-Utilization, routed (plan's definition)           55% +/- 1                                       54.2%                                   release 1.3, floorplan check
-Die area                                          4.59 to 4.65 mm2                                4.645 mm2 (1,762.26 x 2,635.68 um)      release 1.3
-Pin edges and order                               the base's                                      the base's                              release 1.3
-Router DRC, antennas, DRC deck, LVS               clean                                           clean                                   release 1.3
-Mutants, all modules / control                    85%, 70%                                        29 of 30, 18 of 20                      release 1.3
-Equivalence to the patched RTL                    proved                                          synthesized and final                   release 1.3
-Lane and picker pair against the frozen pair      proved                                          proved by induction                     release 1.3, ``make lp-pair-proof``
-Scan shift, four-state simulation, gate rules     pass                                            14 chains, 13,345 flops; pass; pass     release 1.3
-Cells, synthesized / as placed                    ceiling 140,000, planned about 59,000 / 70,000  56,529 / 70,337                         release 1.3
+Standard-cell power, whole workload, tt           <= 95 mW                                        87.202 mW (estimate)                    release 1.4
+Setup slack, both modes, all corners              >= 0                                            +0.495 ns (ss_100C_1v60)                release 1.4
+Hold slack with 0.06 ns uncertainty               >= 0                                            +0.092 ns (ff_n40C_1v95)                release 1.4
+Maximum transition, worst cell pin, data / clock  1.0 ns                                          0.848 / 0.230 ns, both at ss_100C_1v60  release 1.4, ``make transition-survey``
+Clock insertion and skew, every sink of clk, ss   <= 4.5 ns, <= 0.6 ns                            3.904 ns, 0.391 ns                      release 1.4, clock-tree check
+Register clock pin slew, tt (sign-off)            <= 150 ps                                       98.6 ps                                 release 1.4
+Line interval and latency beyond 12,100/L         <= 1,475, <= 375 cycles                         1,056 and 285                           release 1.4
+Hold-buffer area                                  < 2%                                            0.809%                                  release 1.4
+Static drop per rail (estimate)                   <= 3%                                           0.29% (5.26 mV)                         release 1.4
+Power, full load, tt (estimate)                                                                   148.2 mW                                release 1.4
+Idle over busy standard-cell power                <= 15%                                          2.6%                                    release 1.4, idle-power check
+Utilization, routed (plan's definition)           55% +/- 1                                       54.2%                                   release 1.4, floorplan check
+Die area                                          4.59 to 4.65 mm2                                4.645 mm2 (1,762.26 x 2,635.68 um)      release 1.4
+Pin edges and order                               the base's                                      the base's                              release 1.4
+Router DRC, antennas, DRC deck, LVS               clean                                           clean                                   release 1.4
+Mutants, all modules / control                    85%, 70%                                        29 of 30, 18 of 20                      release 1.4
+Equivalence to the patched RTL                    proved                                          synthesized and final                   release 1.4
+Lane and picker pair against the frozen pair      proved                                          proved by induction                     release 1.4, ``make lp-pair-proof``
+Scan shift, four-state simulation, gate rules     pass                                            14 chains, 13,345 flops; pass; pass     release 1.4
+Cells, synthesized / as placed                    ceiling 140,000, planned about 59,000 / 70,000  56,529 / 70,337                         release 1.4
+================================================  ==============================================  ======================================  =======================================
+
+Version 2 in full layers is the low-power design with STATUS.REJECTED, ID
+version 0x02 and spare cells, the next full-layer tape-out database
+(section 14, runs/r16_version_2.rst). It is signed off by
+``signoff/pac_v2.toml`` with 31 checks. Its targets and figures are listed
+below.
+
+================================================  ==============================================  ======================================  =======================================
+Target                                            Limit                                           Measured                                Run
+================================================  ==============================================  ======================================  =======================================
+Standard-cell power, whole workload, tt           <= 95 mW                                        87.446 mW (estimate)                    release 1.4
+Setup slack, both modes, all corners              >= 0                                            +0.440 ns (ss_100C_1v60)                release 1.4
+Hold slack with 0.06 ns uncertainty               >= 0                                            +0.088 ns (ff_n40C_1v95)                release 1.4
+Maximum transition, worst cell pin, data / clock  1.0 ns                                          0.849 / 0.258 ns, both at ss_100C_1v60  release 1.4, ``make transition-survey``
+Clock insertion and skew, every sink of clk, ss   <= 4.5 ns, <= 0.6 ns                            3.818 ns, 0.348 ns                      release 1.4, clock-tree check
+Register clock pin slew, tt (sign-off)            <= 150 ps                                       107.0 ps                                release 1.4
+Line interval and latency beyond 12,100/L         <= 1,475, <= 375 cycles                         1,056 and 285                           release 1.4
+Hold-buffer area                                  < 2%                                            0.396%                                  release 1.4
+Static drop per rail (estimate)                   <= 3%                                           0.23% (4.11 mV)                         release 1.4
+Power, full load, tt (estimate)                                                                   148.45 mW                               release 1.4
+Idle over busy standard-cell power                <= 15%                                          2.9%                                    release 1.4, idle-power check
+Utilization, routed (plan's definition)           55% +/- 1                                       54.8%                                   release 1.4, floorplan check
+Region density                                    <= 65%                                          61.6% at most                           release 1.4, floorplan check
+Die area                                          4.59 to 4.66 mm2                                4.627 mm2 (1,759.04 x 2,630.24 um)      release 1.4
+Die height over width                             1.48 to 1.52                                    1.495                                   release 1.4
+Pin edges and order                               the base's                                      the base's                              release 1.4
+Spare cells                                       groups of the spares' grid rule                 38 groups, 532 cells, 5,134.9 um2       release 1.4, spares check
+Router DRC, antennas, DRC deck, LVS               clean                                           clean                                   release 1.4
+Mutants, all modules / control                    85%, 70%                                        28 of 30, 18 of 20                      release 1.4
+Equivalence to the patched RTL                    proved                                          synthesized and final                   release 1.4
+Stack against both parents                        proved, lockstep                                six modules proved, 19 lockstep runs    release 1.4, ``make v2-patch-checks``
+Scan shift, four-state simulation                 pass                                            14 chains, 13,346 flops; pass           release 1.4
+Cells, synthesized / as placed                    ceiling 140,000                                 56,502 / 70,058                         release 1.4
 ================================================  ==============================================  ======================================  =======================================
 
 9.5 Worst transitions
@@ -911,6 +962,9 @@ signs off the revisions listed below.
 =======  =======  =============================================================================
 Release  Commit   Revisions
 =======  =======  =============================================================================
+1.4      855fdba  base, ECO, ECO with spares (next stepping's tape-out database), metal change,
+                  125 MHz grade, low-power revision, version 2 in full layers (next full-layer
+                  tape-out database)
 1.3      292f763  base, ECO, ECO with spares (next stepping's tape-out database), metal change,
                   125 MHz grade, low-power revision
 1.2      c687cde  base, ECO, ECO with spares (next stepping's tape-out database), metal change,
@@ -919,7 +973,33 @@ Release  Commit   Revisions
 1.0      01b9556  base, ECO
 =======  =======  =============================================================================
 
-10.2 Release 1.3
+10.2 Release 1.4
+----------------
+
+``make release`` was run once from a clean clone of commit 855fdba beside
+the project's checkout, so that the lock check compared the locked files,
+with an empty HOME and the default of 10 jobs. It rebuilt the seven
+revisions, ran the whole sign-off of each with the release bars and the
+project's checks of each, and wrote and read back the hand-off views of all
+seven (section 6.9). It ended with every part passing in 186 minutes. The
+six revisions of release 1.3 build byte-identical to it, and ``pac_v2``
+builds identical to its signed-off layout of run 16
+(runs/r17_release_1_4.rst, section 4). Excerpts of the reports are in
+runs/signoff/release14_*_excerpt.txt. The verdicts are listed below.
+
+===============  ===============================  ============  =======================================================
+Revision         Sign-off configuration           Verdict       Checks
+===============  ===============================  ============  =======================================================
+Base             ``signoff/pac.toml``             SIGNOFF PASS  30
+ECO              ``signoff/pac_eco.toml``         SIGNOFF PASS  31, frozen included
+ECO with spares  ``signoff/pac_eco_spares.toml``  SIGNOFF PASS  31, frozen included
+Metal change     ``signoff/pac_metal_eco.toml``   SIGNOFF PASS  31, frozen included
+125 MHz grade    ``signoff/pac_125.toml``         SIGNOFF PASS  31, frozen and die goal included
+Low-power        ``signoff/pac_lp.toml``          SIGNOFF PASS  31, frozen, power and die goals included
+Version 2        ``signoff/pac_v2.toml``          SIGNOFF PASS  31, frozen, power, die and aspect goals included
+===============  ===============================  ============  =======================================================
+
+10.3 Release 1.3
 ----------------
 
 ``make release`` was run once from a clean clone of commit 292f763 beside
@@ -944,7 +1024,7 @@ Metal change     ``signoff/pac_metal_eco.toml``   SIGNOFF PASS  31, frozen inclu
 Low-power        ``signoff/pac_lp.toml``          SIGNOFF PASS  31, frozen, power and die goals included
 ===============  ===============================  ============  ==========================================
 
-10.3 Release 1.2
+10.4 Release 1.2
 ----------------
 
 ``make release`` was run once from a clean clone of commit c687cde beside
@@ -1175,7 +1255,7 @@ sign-off and its project checks after the grade's.
 --------------------------------
 
 Version 2 in full layers, ``pac_v2``, is the database for the next
-full-layer tape-out (section 6.9). It has the low-power revision's design,
+full-layer tape-out (section 6.10). It has the low-power revision's design,
 cycle timing at every port, ports, pin edges and pin order, clocks, port
 delays, scan chains, resets and guard band, and the metal revision's
 function: STATUS bit 4 REJECTED and ID version 0x02 (Hearst-PAC Interface

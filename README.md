@@ -16,14 +16,15 @@ sky130hd with ten 512x32 SRAMs. It is built in the revisions below.
 | `pac_eco_spares` | signoff/pac_eco_spares.toml | the ECO with spare cells, the next stepping's tape-out database |
 | `pac_metal_eco` | signoff/pac_metal_eco.toml | metal-only change on it, adds STATUS.REJECTED and ID version 0x02 |
 | `pac_125` | signoff/pac_125.toml | 125 MHz grade |
-| `pac_lp` | signoff/pac_lp.toml | low-power revision for the next tape-out, 87.2 mW of standard cells |
+| `pac_lp` | signoff/pac_lp.toml | low-power revision, 87.2 mW of standard cells |
+| `pac_v2` | signoff/pac_v2.toml | the low-power design with STATUS.REJECTED, ID version 0x02 and spare cells, the next full-layer tape-out database |
 
 <img src="runs/pac_layout.png" alt="Routed layout of the base" width="230">
 
 ## Targets and measured figures
 
-Every figure comes from the release run of release 1.3 at commit 292f763
-(runs/r15_release_1_3.rst) and from `make transition-survey` on its
+Every figure comes from the release run of release 1.4 at commit 855fdba
+(runs/r17_release_1_4.rst) and from `make transition-survey` on its
 layouts. The whole-workload power of `pac_lp` is read from 0 to the
 testbench's `idle_end_ns`, the window of its goal, where the base's
 standard cells take 112.45 mW (runs/r14_low_power.rst, section 3). Figures
@@ -35,28 +36,28 @@ holds for its own cell, and a dash marks a figure not reported for that
 revision. The figures of each revision in full are in the Hearst-PAC
 Integration Notes, section 9.
 
-| Target | Limit | pac | pac_eco | pac_eco_spares | pac_metal_eco | pac_125 | pac_lp |
-|---|---|---|---|---|---|---|---|
-| Sign-off verdict, checks | SIGNOFF PASS | PASS, 30 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 |
-| Setup slack | >= 0 | +0.602 ns | +0.606 ns | +0.606 ns | +0.606 ns | +0.252 ns | +0.495 ns |
-| Hold slack, ff | >= 0 | +0.072 ns | +0.049 ns | +0.050 ns | +0.050 ns | +0.062 ns | +0.092 ns |
-| Worst transition, data / clock, ss | | 1.299 / 0.225 ns (1.5) | 0.949 / 0.251 ns (1.0) | 0.949 / 0.251 ns (1.0) | 0.949 / 0.251 ns (1.0) | 0.850 / 0.249 ns (1.0) | 0.848 / 0.230 ns (1.0) |
-| Clock insertion / skew, ss | <= 4.5 / 0.6 ns | 3.910 / 0.435 ns | 4.063 / 0.447 ns | 4.064 / 0.444 ns | 4.064 / 0.444 ns | 3.807 / 0.342 ns | 3.904 / 0.391 ns |
-| Line interval / latency beyond 12,100/L | <= 1,475 / 375 cycles | 1,056 / 285 | - | - | - | 1,056 / 285 | 1,056 / 285 |
-| Hold-buffer area | < 2% | 0.395% | 0.395% | 0.392% | - | 0.369% | 0.809% |
-| Static drop per rail (estimate) | <= 3% | 0.28% (5.1 mV) | 0.28% (5.1 mV) | 0.28% | 0.28% | 0.34% (6.09 mV) | 0.29% (5.26 mV) |
-| Power, full load, tt (estimate) | | 177.0 mW | 177.0 mW | 177.0 mW | 177.04 mW | 223.4 mW | 148.2 mW |
-| Standard-cell power, busy, tt | | 120.9 mW | - | - | - | 152.8 mW | 91.8 mW |
-| Standard-cell power, whole workload, tt | <= 95 mW (pac_lp) | - | - | - | - | - | 87.2 mW |
-| Idle over busy, standard cells | <= 15% | 2.9% | - | - | - | 2.7% | 2.6% |
-| Utilization, routed | 55% +/- 1 | 54.4% | - | - | - | 55.3% | 54.2% |
-| Die area | | 4.764 mm2 (4.72 to 4.81) | the base's | the base's | the base's | 4.780 mm2 (4.76 to 4.82) | 4.645 mm2 (4.59 to 4.65) |
-| Cells as placed | ceiling 140,000 | 71,191 | - | - | - | 75,565 | 70,337 |
-| Cells changed against the base's 70,955 | <= 4% | - | 126 (0.178%) | 798 (1.125%) | 798 (1.125%) | - | - |
+| Target | Limit | pac | pac_eco | pac_eco_spares | pac_metal_eco | pac_125 | pac_lp | pac_v2 |
+|---|---|---|---|---|---|---|---|---|
+| Sign-off verdict, checks | SIGNOFF PASS | PASS, 30 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 30 |
+| Setup slack | >= 0 | +0.602 ns | +0.606 ns | +0.606 ns | +0.606 ns | +0.252 ns | +0.495 ns | +0.440 ns |
+| Hold slack, ff | >= 0 | +0.072 ns | +0.049 ns | +0.050 ns | +0.050 ns | +0.062 ns | +0.092 ns | +0.088 ns |
+| Worst transition, data / clock, ss | | 1.299 / 0.225 ns (1.5) | 0.949 / 0.251 ns (1.0) | 0.949 / 0.251 ns (1.0) | 0.949 / 0.251 ns (1.0) | 0.850 / 0.249 ns (1.0) | 0.848 / 0.230 ns (1.0) | 0.849 / 0.258 ns (1.0) |
+| Clock insertion / skew, ss | <= 4.5 / 0.6 ns | 3.910 / 0.435 ns | 4.063 / 0.447 ns | 4.064 / 0.444 ns | 4.064 / 0.444 ns | 3.807 / 0.342 ns | 3.904 / 0.391 ns | 3.818 / 0.348 ns |
+| Line interval / latency beyond 12,100/L | <= 1,475 / 375 cycles | 1,056 / 285 | - | - | - | 1,056 / 285 | 1,056 / 285 | 1,056 / 285 |
+| Hold-buffer area | < 2% | 0.395% | 0.395% | 0.392% | - | 0.369% | 0.809% | 0.396% |
+| Static drop per rail (estimate) | <= 3% | 0.28% (5.1 mV) | 0.28% (5.1 mV) | 0.28% | 0.28% | 0.34% (6.09 mV) | 0.29% (5.26 mV) | 0.23% (4.11 mV) |
+| Power, full load, tt (estimate) | | 177.0 mW | 177.0 mW | 177.0 mW | 177.04 mW | 223.4 mW | 148.2 mW | 148.5 mW |
+| Standard-cell power, busy, tt | | 120.9 mW | - | - | - | 152.8 mW | 91.8 mW | 92.1 mW |
+| Standard-cell power, whole workload, tt | <= 95 mW (pac_lp, pac_v2) | - | - | - | - | - | 87.2 mW | 87.4 mW |
+| Idle over busy, standard cells | <= 15% | 2.9% | - | - | - | 2.7% | 2.6% | 2.9% |
+| Utilization, routed | 55% +/- 1 | 54.4% | - | - | - | 55.3% | 54.2% | 54.8% |
+| Die area | | 4.764 mm2 (4.72 to 4.81) | the base's | the base's | the base's | 4.780 mm2 (4.76 to 4.82) | 4.645 mm2 (4.59 to 4.65) | 4.627 mm2 (4.59 to 4.66) |
+| Cells as placed | ceiling 140,000 | 71,191 | - | - | - | 75,565 | 70,337 | 70,058 |
+| Cells changed against the base's 70,955 | <= 4% | - | 126 (0.178%) | 798 (1.125%) | 798 (1.125%) | - | - | - |
 
 ## Status
 
-All six revisions pass sign-off and every project check in release 1.3,
+All seven revisions pass sign-off and every project check in release 1.4,
 and nothing stands in signoff/pending or tb/pending. The open points are
 these:
 
@@ -76,18 +77,25 @@ these:
   its locked testbench. Its own tests kill 21, and proofs show 95
   equivalent and 106 equivalent under resets of the specified length.
 - Its hold buffers doubled, mainly on scan links between flops under
-  different inferred clock gates, which chains ordered by gate would avoid.
+  different inferred clock gates. `pac_v2` orders its chains by gate and
+  has 22 such buffers where `pac_lp` has 715.
+- `pac_v2` still adds 27 test-pin cells in its closing rounds, because its
+  repair after the clock tree read the test nets without their wires, and
+  40 of its 256 inferred gates drive their flops directly, so most clock
+  cells below the gates remain.
 
 The Hearst-PAC Integration Notes, section 12, give each point in full.
 
 ## Release
 
-Release 1.3 is commit 292f763. It holds the six revisions, with
-`pac_eco_spares` as the next stepping's tape-out database and `pac_lp` as
-the low-power revision, and `make release` passed on it from a clean clone
-in 147 minutes, with the hand-off views of all six. The run is recorded
-in runs/r15_release_1_3.rst, and the earlier releases in the Integration
-Notes, section 10.
+Release 1.4 is commit 855fdba. It holds the seven revisions, with
+`pac_eco_spares` as the next stepping's tape-out database and `pac_v2` as
+the next full-layer tape-out database, and `make release` passed on it
+from a clean clone in 186 minutes, with the hand-off views of all seven.
+The six revisions of release 1.3 build byte-identical to it. The run is
+recorded in runs/r17_release_1_4.rst, `pac_v2`'s closure in
+runs/r16_version_2.rst, and the earlier releases in the Integration Notes,
+section 10.
 
 ## Building and testing
 
@@ -108,7 +116,8 @@ section 11.
 | `make eco`, `make eco-spares`, `make metal-eco` | the ECO, the spares and the metal change, each on the one before |
 | `make grade-final` | the 125 MHz grade under build/pac_125 |
 | `make lp-final`, `make lp-checks` | the low-power revision under build/pac_lp, and its checks |
-| `make views` | the hand-off views of all six, written and read back |
-| `make signoff` | all six rebuilt, their whole sign-off runs and project checks |
+| `make v2-final`, `make v2-checks` | version 2 in full layers under build/pac_v2, and its checks |
+| `make views` | the hand-off views of all seven, written and read back |
+| `make signoff` | all seven rebuilt, their whole sign-off runs and project checks |
 | `make release` | the same with the release bars |
 | `.ci/run` | continuous integration, every revision through routing |
