@@ -25,7 +25,7 @@ sky130hd with ten 512x32 SRAMs. It is built in the revisions below.
 
 Every figure comes from the release run of release 1.4 at commit 855fdba
 (runs/r17_release_1_4.rst) and from `make transition-survey` on its
-layouts. The whole-workload power of `pac_lp` is read from 0 to the
+layouts. The whole-workload power of `pac_lp` and `pac_v2` is read from 0 to the
 testbench's `idle_end_ns`, the window of its goal, where the base's
 standard cells take 112.45 mW (runs/r14_low_power.rst, section 3). Figures
 that rest on the SRAM's typical-only view (power, drop, timing of paths at
@@ -38,7 +38,7 @@ Integration Notes, section 9.
 
 | Target | Limit | pac | pac_eco | pac_eco_spares | pac_metal_eco | pac_125 | pac_lp | pac_v2 |
 |---|---|---|---|---|---|---|---|---|
-| Sign-off verdict, checks | SIGNOFF PASS | PASS, 30 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 30 |
+| Sign-off verdict, checks | SIGNOFF PASS | PASS, 30 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 |
 | Setup slack | >= 0 | +0.602 ns | +0.606 ns | +0.606 ns | +0.606 ns | +0.252 ns | +0.495 ns | +0.440 ns |
 | Hold slack, ff | >= 0 | +0.072 ns | +0.049 ns | +0.050 ns | +0.050 ns | +0.062 ns | +0.092 ns | +0.088 ns |
 | Worst transition, data / clock, ss | | 1.299 / 0.225 ns (1.5) | 0.949 / 0.251 ns (1.0) | 0.949 / 0.251 ns (1.0) | 0.949 / 0.251 ns (1.0) | 0.850 / 0.249 ns (1.0) | 0.848 / 0.230 ns (1.0) | 0.849 / 0.258 ns (1.0) |
