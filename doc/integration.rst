@@ -1261,7 +1261,8 @@ delays, scan chains, resets and guard band, and the metal revision's
 function: STATUS bit 4 REJECTED and ID version 0x02 (Hearst-PAC Interface
 Specification, section 3.3). Its outline, cells, wires and spare cells are
 its own. The figures below come from its sign-off run at commit 0c22080
-and its ``make v2-checks`` (runs/r16_version_2.rst).
+and its ``make v2-checks`` (runs/r16_version_2.rst), which the release run
+of release 1.4 gave again.
 
 ===============================  ==========================  ============================================
 Item                             pac_lp                      pac_v2
