@@ -740,6 +740,7 @@ Version 2's whole sign-off with ``--record``           0c22080  10              
 ``.ci/run``                                            6902dc4  8              26 min         94 steps, 13 of them for ``pac_v2``,
                                                                                               beside a release run
 ``make release``, release 1.4                          855fdba  10             186 min        15 to 18 min each, seven
+``.ci/run``                                            fb65f44  8              27 min         94 steps, alone on the machine
 =====================================================  =======  =============  =============  ==============================
 
 9.4 Targets of release 1.4
@@ -1356,6 +1357,8 @@ the closing rounds, and its layout checks, 13 steps) was timed first and
 took 449 s, against 982 s for the low-power track, so it ends well within
 the main track. ``.ci/run`` on a clean clone of commit 6902dc4 with an
 empty ``HOME`` and 8 jobs passed 94 of 94 steps in 1,564 s (26.1 min),
-while a release run and trial layouts shared the machine. Every released
+while a release run and trial layouts shared the machine, and on a clean
+clone of commit fb65f44, after the release commit, in 1,645 s (27.4 min)
+with nothing else running. Every released
 revision therefore stays in CI, and no input comparison with release 1.3
 takes its place.
