@@ -479,7 +479,7 @@ grade miss its outline, its timing or the base's behaviour unseen.
        counter and the lockstep run fails on the split that loses its
        carry. The lockstep run passes the split that lags by one cycle,
        because the bench reads REJECTS once, long after its last count;
-       only the proof catches that patch (tests/cases/README.rst)
+       only the proof catches that patch (Hearst-PAC Test Cases)
 
 6. Findings on the spare cells and the metal-only change
 ========================================================

@@ -173,7 +173,8 @@ SRAMs, idle                                   0.18 mW     0.18 mW     idle-power
 ============================================  ==========  ==========  ===============================
 
 The base's busy and idle figures come from the release run and the ECO's
-from run 10 (runs/r10_power.rst). The two checks read different extractions.
+from Run 10: Power and Clock Tree of Release 1.0. The two checks read
+different extractions.
 On the ECO's extraction the base reads 119.4 mW and 3.49 mW, so the
 revisions draw the same power. Sign-off adds 4 mW, the plan's figure, to
 each SRAM on top of what its view gives. Every SRAM figure rests on the
@@ -748,7 +749,7 @@ Version 2's whole sign-off with ``--record``           0c22080  10              
 
 The targets of each revision and the figures measured against them are
 listed in this section. Every figure comes from the release run of release
-1.4 at commit 855fdba (runs/r17_release_1_4.rst) unless the Run column
+1.4 at commit 855fdba (Run 17: Release 1.4) unless the Run column
 names another run. That run gave every figure of the first six revisions
 that the release run of release 1.4 gave, and every figure of ``pac_v2``
 that its sign-off of run 16 gave, but the simulators' run time. Figures that rest on the SRAM's
@@ -847,7 +848,7 @@ Equivalence to the patched RTL                     proved                resynth
 =================================================  ====================  ======================================  =======================================
 
 The grade runs the same RTL with ``clk`` at 8.0 ns and the next stepping's
-guard band, in an outline of its own (runs/r11_grade_closure.rst). It is
+guard band, in an outline of its own (Run 11: Closure of the 125 MHz Grade). It is
 signed off by ``signoff/pac_125.toml`` with 31 checks. Its targets and
 figures are listed below.
 
@@ -877,7 +878,7 @@ Cells, synthesized / as placed                    ceiling 140,000, planned about
 
 The low-power revision runs the patched RTL of the Hearst-PAC Design Plan,
 section 9, with the next stepping's guard band, in an outline of its own
-(section 13, runs/r14_low_power.rst). It is signed off by
+(section 13, Run 14: Closure of the Low-Power Revision). It is signed off by
 ``signoff/pac_lp.toml`` with 31 checks. Its targets and figures are
 listed below.
 
@@ -908,7 +909,7 @@ Cells, synthesized / as placed                    ceiling 140,000, planned about
 
 Version 2 in full layers is the low-power design with STATUS.REJECTED, ID
 version 0x02 and spare cells, the next full-layer tape-out database
-(section 14, runs/r16_version_2.rst). It is signed off by
+(section 14, Run 16: Closure of Version 2 in Full Layers). It is signed off by
 ``signoff/pac_v2.toml`` with 31 checks. Its targets and figures are listed
 below.
 
@@ -985,7 +986,7 @@ project's checks of each, and wrote and read back the hand-off views of all
 seven (section 6.9). It ended with every part passing in 186 minutes. The
 six revisions of release 1.3 build byte-identical to it, and ``pac_v2``
 builds identical to its signed-off layout of run 16
-(runs/r17_release_1_4.rst, section 4). Excerpts of the reports are in
+(Run 17: Release 1.4, section 4). Excerpts of the reports are in
 runs/signoff/release14_*_excerpt.txt. The verdicts are listed below.
 
 ===============  ===============================  ============  =======================================================
@@ -1010,7 +1011,7 @@ revisions, ran the whole sign-off of each with the release bars and the
 project's checks of each, and wrote and read back the hand-off views of all
 six (section 6.8). It ended with every part passing in 147 minutes. The
 five revisions of release 1.2 build byte-identical to it, and ``pac_lp``
-builds identical to its signed-off layout (runs/r15_release_1_3.rst,
+builds identical to its signed-off layout (Run 15: Release 1.3,
 section 4). Excerpts of the reports are in runs/signoff/release13_*_excerpt.txt.
 The verdicts are listed below.
 
@@ -1035,7 +1036,7 @@ revisions, ran the whole sign-off of each with the release bars and the
 project's checks of each, and wrote and read back the hand-off views of all
 five (section 6.7). It ended with every part passing in 132 minutes. The
 base, the ECO and the grade build byte-identical to release 1.1
-(runs/r13_release_1_2.rst, section 5). Excerpts of the reports are in
+(Run 13: Spare Cells, Metal Change and Release 1.2, section 5). Excerpts of the reports are in
 runs/signoff/release12_*_excerpt.txt. The verdicts are listed below.
 
 ===============  ===============================  ============  ================================
@@ -1070,17 +1071,21 @@ Command                          What it does
 ``make lp-patch-checks``         its lockstep runs, module proofs, gate rules and assertions
 ``make lp-pair-proof``           its lane and picker pair proved against the frozen pair
 ``make lp-power-breakdown``      its power by unit and group against the base's
-``make views``                   the hand-off views of all six, written and read back
+``make v2-final``                version 2 in full layers, routed and closed, under ``build/pac_v2``
+``make v2-checks``               its project checks
+``make v2-patch-checks``         its stack's proofs against both parents, lockstep runs and cases
+``make views``                   the hand-off views of all seven, written and read back
 ``make transition-survey``       the worst transition of the cells' pins in each revision
-``make signoff``                 all six rebuilt, their whole sign-off runs and project checks
+``make signoff``                 all seven rebuilt, their whole sign-off runs and project checks
 ``make release``                 the same with the release bars
 ``make sched-bench``             the scheduler's own bench, which kills mutant 22
 ``make mutant-proofs``           module proofs of the surviving mutants 22 and 95
 ``.ci/run``                      continuous integration, every revision through routing
 ===============================  ===============================================================
 
-``make grade-TARGET`` runs any target of the base for the grade, and
-``make lp-TARGET`` for the low-power revision. The whole
+``make grade-TARGET`` runs any target of the base for the grade,
+``make lp-TARGET`` for the low-power revision, and ``make v2-TARGET`` for
+version 2 in full layers. The whole
 sign-off runs take ``SIGNOFF_CORES`` jobs, 10 by default (for example
 ``make signoff SIGNOFF_CORES=4``). The RTL is frozen at commit 070b657.
 
@@ -1096,7 +1101,7 @@ open.
 - Mutant 22 survives the sign-off mutant check, which counts only the
   block's bench. Runs find no effect of it at the block's ports, and a
   bench of the scheduler alone kills it (``make test-sched-bench``,
-  runs/r04_mutants.rst, section 5). ``make mutant-proofs`` still fails on
+  Run 04: Mutant Check, section 5). ``make mutant-proofs`` still fails on
   it, because the scheduler is not equivalent at its own ports. Neither CI
   nor ``make release`` runs these proofs.
 - The metal revision's bench tests REJECTED from the specification, a
@@ -1104,13 +1109,13 @@ open.
   fails on seven wrong copies of the register file, but no drawn mutant of
   the sign-off check falls in the new logic. Its draw has one survivor more
   than the base's, bit 10 of LINES.PROCESSED stuck at 0, which only 1,024
-  processed lines could show (runs/r13_release_1_2.rst, section 3).
+  processed lines could show (Run 13: Spare Cells, Metal Change and Release 1.2, section 3).
 - The metal change's router laid 3 nets with unchanged pins again, on
   met1 to met4, which the frozen check allows.
 - The grade's routing margin is thinner than the base's. 9.5% of its
   gcells lie above what the router expects detailed routing to fill,
   against 5.5%, although neither global route ends with an overflowed edge
-  (runs/r11_grade_closure.rst, section 4).
+  (Run 11: Closure of the 125 MHz Grade, section 4).
 - The grade's closing rounds read some nets up to 15% faster than
   sign-off, which their 0.85 ns threshold allows for.
 - The lockstep run of the grade's patch checks misses a one-cycle lag of
@@ -1120,7 +1125,7 @@ open.
   states.
 - The low-power revision's utilization is 54.2% on its signed-off layout,
   0.8 point from the lower bound, because the floorplan script places no
-  macro rows for the cores where 55% falls (runs/r14_low_power.rst,
+  macro rows for the cores where 55% falls (Run 14: Closure of the Low-Power Revision,
   sections 2 and 6.6).
 - Its top level is not equivalent to the base's at its own ports by design,
   since its table-bank clock differs, so the block lockstep runs stand for
@@ -1130,7 +1135,7 @@ open.
   proofs.
 - Its hold buffers take 0.809% of the cell area, twice the base's, mainly
   on scan links between flops under different inferred clock gates. Chains
-  ordered by clock gate would save about 650 of them (runs/r14_low_power.rst,
+  ordered by clock gate would save about 650 of them (Run 14: Closure of the Low-Power Revision,
   section 6.5, an estimate with no layout run).
 - Three mutants survive its locked testbench: 21, 95 and 106. The
   scheduler's bench kills 21, and proofs show 95 equivalent at the
@@ -1144,7 +1149,7 @@ open.
   their wires, because nets held constant carry no wire estimate. Trial
   layouts that estimate them again cut the cells to 18, or to 5 with a
   margin on the test nets, at 0.13 to 0.15 ns of setup at the closing
-  rounds, and the change is left for the next layout (runs/r16_version_2.rst,
+  rounds, and the change is left for the next layout (Run 16: Closure of Version 2 in Full Layers,
   section 4.3).
 - Of its clock cells below inferred gates, only those of the 40 gates that
   drive their 8 or 9 flops directly are gone (104 of 948). 171 of its 712
@@ -1166,9 +1171,9 @@ every port, ports, pin edges and pin order, clocks, port delays, scan
 chains and resets, so sections 1 to 3 and 5 hold for it. It carries the
 next stepping's guard band, and its outline, cells and wires are its own.
 The figures below come from the release run of release 1.3 at commit
-292f763 and its ``make lp-checks`` (runs/r15_release_1_3.rst), which gave
+292f763 and its ``make lp-checks`` (Run 15: Release 1.3), which gave
 the figures of the revision's first sign-off at commit 7616d20 again
-(runs/r14_low_power.rst).
+(Run 14: Closure of the Low-Power Revision).
 
 ===============================  =========================  ============================================
 Item                             Base                       pac_lp
@@ -1262,7 +1267,7 @@ delays, scan chains, resets and guard band, and the metal revision's
 function: STATUS bit 4 REJECTED and ID version 0x02 (Hearst-PAC Interface
 Specification, section 3.3). Its outline, cells, wires and spare cells are
 its own. The figures below come from its sign-off run at commit 0c22080
-and its ``make v2-checks`` (runs/r16_version_2.rst), which the release run
+and its ``make v2-checks`` (Run 16: Closure of Version 2 in Full Layers), which the release run
 of release 1.4 gave again.
 
 ===============================  ==========================  ============================================

@@ -121,7 +121,7 @@ the others: mutant 9, bit 10 of LINES.PROCESSED stuck at 0. Only a run of
 1,024 processed lines, about 3.6 million cycles, could show it, far beyond
 the bench's time, so it is listed here and gets no test. None of the 30
 mutants falls in the new logic, which the six wrong copies of the bench's
-test cover instead (tests/cases/README.rst, section 8).
+test cover instead (Hearst-PAC Test Cases, section 8).
 
 4. Spares and metal change
 ==========================

@@ -157,7 +157,7 @@ meets the limits, so the trunk was left as it is.
 5. Checks of the patches
 ========================
 
-The checks of ``lp/checks.rst`` ran on the committed patches. The block ran
+The checks of the document Pac_lp Patch Checks ran on the committed patches. The block ran
 in lockstep with the frozen block in the testbench's 11 runs (302,147 clk
 cycles) and on 8 random seeds with backpressure and gaps (368,759 cycles),
 with no difference at any output or in 365 unit registers, and in 30 more

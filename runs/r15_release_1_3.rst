@@ -66,7 +66,7 @@ of the revision were changed as below, with no change to any layout.
 
 - The lane and picker pair is proved equal to the frozen pair by induction
   over the relation between the resolved sums and the carry-save pairs
-  (``make lp-pair-proof``, lp/checks.rst, section 3). The checker's unit
+  (``make lp-pair-proof``, Pac_lp Patch Checks, section 3). The checker's unit
   proof stays without an answer, also within 1,135 s of a longer budget.
 - Mutant 106 is proved equivalent to the revision's picker at its ports
   under resets of at least 16 clock edges (``make lp-mutant-106-proof``).

@@ -24,10 +24,11 @@ sky130hd with ten 512x32 SRAMs. It is built in the revisions below.
 ## Targets and measured figures
 
 Every figure comes from the release run of release 1.4 at commit 855fdba
-(runs/r17_release_1_4.rst) and from `make transition-survey` on its
+(Run 17: Release 1.4) and from `make transition-survey` on its
 layouts. The whole-workload power of `pac_lp` and `pac_v2` is read from 0 to the
 testbench's `idle_end_ns`, the window of its goal, where the base's
-standard cells take 112.45 mW (runs/r14_low_power.rst, section 3). Figures
+standard cells take 112.45 mW (Run 14: Closure of the Low-Power
+Revision, section 3). Figures
 that rest on the SRAM's typical-only view (power, drop, timing of paths at
 the SRAMs) are estimates. All revisions but the base carry the next
 stepping's guard band of 0.06 ns hold uncertainty and 1.0 ns maximum
@@ -93,15 +94,15 @@ Release 1.4 is commit 855fdba. It holds the seven revisions, with
 the next full-layer tape-out database, and `make release` passed on it
 from a clean clone in 186 minutes, with the hand-off views of all seven.
 The six revisions of release 1.3 build byte-identical to it. The run is
-recorded in runs/r17_release_1_4.rst, `pac_v2`'s closure in
-runs/r16_version_2.rst, and the earlier releases in the Integration Notes,
-section 10.
+recorded in the run record Run 17: Release 1.4, `pac_v2`'s closure in
+Run 16: Closure of Version 2 in Full Layers (both in runs/), and the
+earlier releases in the Integration Notes, section 10.
 
 ## Building and testing
 
 The project needs the sign-off command `signoff` (1.6 or later) on the
 path, the sky130A PDK under `$PDK_ROOT`, and the synthesis, layout,
-simulation and equivalence tools listed in tools/README.rst. The test
+simulation and equivalence tools listed in Pac Tools (tools/). The test
 command is
 
     make test
