@@ -1074,6 +1074,7 @@ Command                          What it does
 ``make v2-final``                version 2 in full layers, routed and closed, under ``build/pac_v2``
 ``make v2-checks``               its project checks
 ``make v2-patch-checks``         its stack's proofs against both parents, lockstep runs and cases
+``make v2-port-hold-trace``      hold slack at its output ports with and without their hold buffers
 ``make views``                   the hand-off views of all seven, written and read back
 ``make transition-survey``       the worst transition of the cells' pins in each revision
 ``make signoff``                 all seven rebuilt, their whole sign-off runs and project checks
@@ -1154,8 +1155,13 @@ open.
 - Of its clock cells below inferred gates, only those of the 40 gates that
   drive their 8 or 9 flops directly are gone (104 of 948). 171 of its 712
   hold buffers sit at output ports, mainly ``corr_data``, where the
-  low-power revision has none, and their cause was not traced beyond an
-  earlier clock at the ``corr_data`` registers.
+  low-power revision has none. The ``corr_data`` registers take their clock
+  before the reference register, and the buffers answer the flow's hold
+  margins of 0.1 ns after the tree and 0.05 ns at global route: by the
+  layout tool's timer on the views' extraction, no port would have less
+  than +0.065 ns at ff_n40C_1v95 without them (``make
+  v2-port-hold-trace``; Run 16: Closure of Version 2 in Full Layers,
+  section 4.5). Smaller margins at the output ports were not tried.
 - Its setup repair after the core reset is built again adds 1,068 cells
   (1.13 mW). A trial layout without it ended the closing rounds at
   +0.184 ns of setup, against +0.357 ns.

@@ -252,6 +252,43 @@ Total                                         1,435   712
 the reference arrival at ff_n40C_1v95, where the low-power revision's took
 it up to 0.04 ns after, and output hold is timed from that reference.
 
+4.5 Hold buffers at the output ports
+------------------------------------
+
+``make v2-port-hold-trace`` (``scripts/port_hold_trace.tcl``) reads the
+signed-off layout with the views' extraction in the layout tool's timer,
+one corner and mode a session, and gives each output port's hold slack,
+the hold buffers on its worst hold path and their cell delay. It was run
+after release 1.4 on the layout that the release run rebuilt (its netlists
+and DEFs are SHA-256 identical to run 16's). Slack less the buffers'
+delay estimates each port's slack without them; the wires and loads
+would change too.
+
+=============  ==========================  ================================
+Corner         Ports with hold buffers     Worst slack without them (ns)
+=============  ==========================  ================================
+ff_n40C_1v95   66 of 72 (171 buffers)      +0.065 (``corr_data[4]``)
+tt_025C_1v80   66 of 72 (171 buffers)      +0.212 (``corr_data[4]``)
+ss_100C_1v60   66 of 72 (171 buffers)      +0.438 (``corr_data[4]``)
+=============  ==========================  ================================
+
+The shift mode gives the same figures as the functional mode, since both
+time the outputs with a minimum delay of 0 from the same reference. At
+ff_n40C_1v95, 37 of the 66 ports would have less than 0.1 ns without their
+buffers, and none less than zero. By their names in the stage databases,
+38 of the 171 buffers come from the hold repair after the tree, whose
+margin is 0.1 ns on placement estimates, and 133 from the repair at global
+route, whose margin is 0.05 ns on global-route estimates. The buffers
+therefore answer the flow's hold margins on paths of one register and one
+output buffer (0.28 ns from clock to port) that start on an early branch;
+by this estimate no port would miss hold at sign-off without them. The
+margins were not changed for this layout, and sign-off itself was not run
+on a layout without the buffers. The timer's reference register at
+ff_n40C_1v95 is ``g_lane[4].u_lane.g_mac[13].prod_carry[10]`` in this
+session and ``g_lane[2].u_lane.g_mac[6].prod_sum[11]`` in the constraints
+that sign-off wrote at that corner, so sign-off's own slack at these ports
+differs from the table; the cause of that difference was not traced.
+
 5. Power
 ========
 
@@ -295,8 +332,9 @@ func   gate enable  +1.207   +0.499   ``g_lane[3].u_lane.last_a``       ``g_lane
 7. Not checked
 ==============
 
-- The cause of the 171 hold buffers at output ports was not traced beyond
-  the earlier clock of the ``corr_data`` registers.
+- The 171 hold buffers at output ports were traced to the flow's hold
+  margins (section 4.5), but a layout with smaller margins at the output
+  ports was not tried, and sign-off was not run without the buffers.
 - The fix for the test-pin class (section 4.3) was tried on trial layouts
   only, and the rise of the SRAM-input hold buffers in them was not traced.
 - The setup repair after the core reset was rebuilt added 1,068 cells and

@@ -200,3 +200,32 @@ endif
 
 # Checks of the RTL stack against both parents.
 include v2/patch_checks.mk
+
+# ----------------------------------------------------------------------------
+# Hold buffers at the output ports
+# ----------------------------------------------------------------------------
+
+# A report of the routed revision, not a check: at each corner and mode, the
+# hold slack of every output port with and without the hold buffers on its
+# path, from the views' own extraction. Run 16's record gives its figures.
+V2_TRACE_DIR     := $(V2_BUILD)/port_hold
+V2_TRACE_PORTS   := corr_data[*] corr_sector[*] corr_last corr_valid s_axis_tready
+V2_TRACE_CORNERS := ff_n40C_1v95 tt_025C_1v80 ss_100C_1v60
+
+.PHONY: v2-port-hold-trace
+v2-port-hold-trace: v2-views
+	@mkdir -p $(V2_TRACE_DIR)
+	@for corner in $(V2_TRACE_CORNERS); do \
+	    for mode in func shift; do \
+	        sdc=$(V2_SDC_FUNC); [ $$mode = shift ] && sdc=$(V2_SDC_SHIFT); \
+	        TRACE_DB=$(V2_BUILD)/eco/6_finish.odb \
+	        TRACE_SPEF=$(V2_BUILD)/eco/views/$(TOP)_$$corner.spef \
+	        TRACE_LIBS="$(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_KIT_LIB)" \
+	        TRACE_SDC=$$sdc TRACE_PORTS="$(V2_TRACE_PORTS)" \
+	        TRACE_OUT=$(V2_TRACE_DIR)/$${corner}_$$mode.tsv \
+	        $(call place_and_route,scripts/port_hold_trace.tcl,$(V2_TRACE_DIR)/$${corner}_$$mode.log) > /dev/null \
+	        || { echo "v2-port-hold-trace: $$corner $$mode failed, see $(V2_TRACE_DIR)/$${corner}_$$mode.log" >&2; exit 1; }; \
+	        printf '%s %s: ' $$corner $$mode; grep '^port_hold_trace:' $(V2_TRACE_DIR)/$${corner}_$$mode.log \
+	        || { echo "v2-port-hold-trace: no summary in $(V2_TRACE_DIR)/$${corner}_$$mode.log" >&2; exit 1; }; \
+	    done; \
+	done

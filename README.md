@@ -84,6 +84,9 @@ these:
   repair after the clock tree read the test nets without their wires, and
   40 of its 256 inferred gates drive their flops directly, so most clock
   cells below the gates remain.
+- 171 of `pac_v2`'s hold buffers sit at output ports. They answer the
+  flow's hold margins, which were not lowered there (`make
+  v2-port-hold-trace`).
 
 The Hearst-PAC Integration Notes, section 12, give each point in full.
 
