@@ -1373,3 +1373,9 @@ clone of commit fb65f44, after the release commit, in 1,645 s (27.4 min)
 with nothing else running. Every released
 revision therefore stays in CI, and no input comparison with release 1.3
 takes its place.
+
+CI's clone and build folder grow to 21.4 GiB (22,394,856 KiB, sampled every
+30 s during a run of ``.ci/run`` on a clean clone of commit 73ac4a9, which
+passed 94 of 94 steps in about 1,555 s). A run with less free disk space
+than that stops in its later steps with "No space left on device", as one
+did on this machine with 15 GB free.
