@@ -4,9 +4,10 @@
 
 # Version 2 in full layers is the low-power design with the metal change's
 # function (STATUS.REJECTED, ID version 0x02) and spare cells, for the next
-# full-layer tape-out. Its clocks, port delays, pin edges, pin order, guard
-# band and power goal are the low-power revision's. Its die follows from
-# its own routed cells, spares included, at 55%.
+# full-layer tape-out. Its clocks, port delays, pin edges, pin order and
+# guard band are the low-power revision's. Its power and cell area are
+# recovered from its first closure, and its die follows from its own routed
+# cells, spares included, at 55%.
 
 kind  = "block"
 kit   = "sky130hd"
@@ -110,27 +111,38 @@ max    = 375
 # Power
 # ----------------------------------------------------------------------------
 
-# The base's standard cells take 112.2 mW on this workload. The SRAM share
-# rests on a typical-only view and the 4 mW above, so it is left out.
+# The base's standard cells take 112.2 mW on this workload, and the first
+# closure of version 2 took 87.45 mW. The SRAM share rests on a typical-only
+# view and the 4 mW above, so it is left out.
 
 [[goal]]
 figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 95
+max    = 86.0
+
+# ----------------------------------------------------------------------------
+# Area
+# ----------------------------------------------------------------------------
+
+# The first closure placed 791,163 um2 of standard cells, spares included.
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 786000
 
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
 
-# An upright 3:2 die of about 1,758 x 2,629 um holds about 817,000 um2 of
+# An upright 3:2 die of about 1,756 x 2,626 um holds about 810,000 um2 of
 # routed cells, taps and spares at 55% of the core less each SRAM and its
 # 10 um halo. The bounds allow about one point of utilization either side
-# and 1% more or less layout buffering.
+# and a deeper recovery of the cells.
 
 [[goal]]
 figure = "die_area_um2"
-min    = 4590000
-max    = 4660000
+min    = 4550000
+max    = 4640000
 
 [[goal]]
 figure = "die_aspect_ratio"
