@@ -50,7 +50,7 @@ set clock_cells {
 # The 0.2 ns limit here, for this session alone, with leaf clusters of at
 # most 20 sinks within 60 um, aims the leaves below 150 ps at tt_025C_1v80.
 # Skew is held to half of its 0.6 ns budget, leaving the rest to routing.
-set_max_transition -clock_path 0.2 [all_clocks]
+set_max_transition -clock_path $cts_build_slew [all_clocks]
 
 # A hook may prepare the build, for example by keeping the nets of small
 # clock gates that drive their flops directly.
@@ -60,8 +60,8 @@ clock_tree_synthesis \
     -buf_list                     $clock_cells \
     -max_skew                     0.3 \
     -sink_clustering_enable \
-    -sink_clustering_size         20 \
-    -sink_clustering_max_diameter 60
+    -sink_clustering_size         $cts_leaf_size \
+    -sink_clustering_max_diameter $cts_leaf_diameter
 
 report_cts
 
@@ -98,7 +98,6 @@ repair_timing -setup -setup_margin $setup_margin
 
 # The margin covers the 20 ps of hold uncertainty that the next stepping
 # adds and what routing takes from the estimate.
-set hold_margin 0.1
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

@@ -65,7 +65,7 @@ report_worst_slack -min
 set_max_transition 1.0 [current_design]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $route_hold_margin
 
 # conb_1 beside some cells breaks the npc.2 rule.
 set_placement_padding -masters $tie_cell -left 1 -right 1

@@ -87,6 +87,16 @@ set dont_use_cells {
     sky130_fd_sc_hd__edf*
 }
 
+# Clock tree. The build target holds every pin of the tree under it at the
+# slow corner, and each leaf drives one cluster of sinks.
+set cts_build_slew     0.2
+set cts_leaf_size      20
+set cts_leaf_diameter  60
+
+# Hold repair, after the tree on placement estimates and at global route
+set hold_margin        0.1
+set route_hold_margin  0.05
+
 # Scan. Within each clock the flops are ordered by location ("location"),
 # or by clock gate first and by location within a gate ("gate").
 set scan_max_length    1200
