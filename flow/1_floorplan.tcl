@@ -177,6 +177,16 @@ foreach row $macro_rows {
     incr index
 }
 
+# Margins, gaps and channels as stepped
+set above $core_y1
+set kind "north margin"
+foreach row_top $row_tops below $below_row {
+    puts [format "floorplan: %-12s %7.2f um" $kind [expr {$above - $row_top}]]
+    set above [expr {$row_top - $macro_height}]
+    set kind [expr {$below eq "gap" ? "row gap" : "channel"}]
+}
+puts [format "floorplan: %-12s %7.2f um" $kind [expr {$above - $core_y0}]]
+
 foreach row $macro_rows row_top $row_tops {
     lassign $row orient west_bank east_bank
     set y [expr {$row_top - $macro_height}]

@@ -45,7 +45,7 @@ optimize_mirroring
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$place_setup_options
 
 detailed_placement
 check_placement -verbose

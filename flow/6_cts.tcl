@@ -78,6 +78,7 @@ detailed_placement
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
+run_hook PORT_BUDGETS_TCL
 
 report_clock_latency -corner slow -digits 3
 report_worst_slack -max
@@ -94,7 +95,7 @@ report_worst_slack -min
 set_max_transition 1.0 [current_design]
 repair_design
 
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$cts_setup_options
 
 # The margin covers the 20 ps of hold uncertainty that the next stepping
 # adds and what routing takes from the estimate.

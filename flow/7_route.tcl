@@ -54,6 +54,7 @@ file mkdir $results/reports
 global_route -verbose
 
 estimate_parasitics -global_routing
+run_hook PORT_BUDGETS_TCL
 report_worst_slack -max
 report_worst_slack -min
 
@@ -64,7 +65,7 @@ report_worst_slack -min
 # Repair aims at the next stepping's 1.0 ns transition limit.
 set_max_transition 1.0 [current_design]
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$route_setup_options
 repair_timing -hold -hold_margin $route_hold_margin
 
 # conb_1 beside some cells breaks the npc.2 rule.

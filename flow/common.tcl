@@ -79,6 +79,11 @@ set strap5_offset      13.6
 set place_density      0.60
 set port_band_depth    27.2
 set setup_margin       0.1
+# Options that a tool's own hook may add to the setup repair of placement,
+# of the tree stage and of the route stage
+set place_setup_options {}
+set cts_setup_options   {}
+set route_setup_options {}
 set dont_use_cells {
     sky130_fd_sc_hd__probe_p_*
     sky130_fd_sc_hd__probec_p_*
