@@ -28,9 +28,10 @@ NAMED_CLASSES = [
     ("logic rebuild", re.compile(r"^remap\d+$")),
     ("antenna buffers", re.compile(r"^(antbuf|antload)\d+$")),
     ("scan stitch", re.compile(r"^scan_out_gate_\d+$")),
+    ("reset tree", re.compile(r"^resettree_\d+_\d+$")),
 ]
 PLACEMENT_STAGE = "4_global_place"
-CLASS_ORDER = ["clock tree", "hold repair", "port buffers", "placement repair",
+CLASS_ORDER = ["clock tree", "reset tree", "hold repair", "port buffers", "placement repair",
                "transition repair", "setup repair", "logic rebuild", "antenna buffers",
                "tie copies", "scan stitch", "other"]
 CLOSING = "closing rounds"
@@ -433,9 +434,10 @@ def analyse(args):
 
     trees = []
     for port in args.tree:
-        net = links.net_of.get(("PIN", port))
+        source = tuple(port.rsplit("/", 1)) if "/" in port else ("PIN", port)
+        net = links.net_of.get(source)
         if net is None:
-            fail(f"port {port} is not in {args.def_file}")
+            fail(f"{'pin' if '/' in port else 'port'} {port} is not in {args.def_file}")
         cells, pins = links.tree(net)
         classes = collections.Counter(added[cell] for cell, _ in cells)
         cell_area = sum(masters[components[cell]]["area"] for cell, _ in cells)
@@ -535,7 +537,8 @@ def main():
     parser.add_argument("--stage", nargs="+", default=[], help="stage DEFs in flow order")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--power", help="instance power table of a sign-off run")
-    parser.add_argument("--tree", action="append", default=[], help="input port whose buffer tree is traced")
+    parser.add_argument("--tree", action="append", default=[],
+                        help="input port, or output pin as INSTANCE/PIN, whose buffer tree is traced")
     parser.add_argument("--top", type=int, default=8, help="rows of each root table")
     parser.add_argument("--csv", help="class table for --compare")
     parser.add_argument("--compare", nargs=2, metavar=("BEFORE", "AFTER"))

@@ -12,7 +12,7 @@ import sys
 
 # Buffers that the layout inserts, by the name prefix it gives them
 LAYOUT_BUFFERS = ("rebuffer", "load_slew", "hold", "max_cap", "input", "output",
-                  "antbuf", "antload", "wire")
+                  "antbuf", "antload", "wire", "resettree_")
 LAYOUT_BUFFER_NAME = re.compile(r"^(%s)\d+(_\d+)?$" % "|".join(LAYOUT_BUFFERS))
 PHYSICAL = re.compile(r"__(fill|tap|decap|diode)")
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.*)\)" \{([-+.eE0-9]+) ([-+.eE0-9]+)\}$')
@@ -283,6 +283,12 @@ def breakdown(args, instances, sequential, clock, activity):
 
     flop_set = {name for name in sequential if name in power}
 
+    # The router's antenna loads hang on clock nets with no output of their
+    # own. They are counted as layout buffers, not as cells of the tree.
+    dangling = {name for name in clock if name in power
+                and not any(pin in pins[name] for pin in CLOCK_OUTPUTS)}
+    clock = clock - dangling
+
     def output_net(name):
         for pin in CLOCK_OUTPUTS:
             if pin in pins[name]:
@@ -312,8 +318,8 @@ def breakdown(args, instances, sequential, clock, activity):
             fail(f"clock cell {name} lies on a loop of the clock tree")
         units, flops = collections.Counter(), collections.Counter()
         for load, _ in loads.get(output_net(name), []):
-            # antenna diodes on clock nets load no clock pin
-            if PHYSICAL.search(cells.get(load, "")):
+            # antenna diodes and loads on clock nets load no clock pin
+            if PHYSICAL.search(cells.get(load, "")) or load in dangling:
                 continue
             if load in clock:
                 more, more_flops = sinks_of(load, trail + (name,))
@@ -442,6 +448,9 @@ def breakdown(args, instances, sequential, clock, activity):
             table[unit]["gate_cycles"] += gate_duty[gate] if gate else duty_flop
             table[unit]["flop_cycles"] += duty_flop
             table[unit]["flops_mw"] += milliwatts
+        elif name in dangling:
+            table["layout buffers"]["buffers_mw"] += milliwatts
+            table["layout buffers"]["buffer_cells"] += 1
         elif LAYOUT_BUFFER_NAME.match(name):
             table[buffer_home(name)]["buffers_mw"] += milliwatts
             table[buffer_home(name)]["buffer_cells"] += 1
