@@ -65,6 +65,9 @@ clock_tree_synthesis \
 
 report_cts
 
+# A hook may change the built tree before its placement is legalized.
+run_hook POST_TREE_TCL
+
 # conb_1 beside some cells breaks the npc.2 rule.
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
