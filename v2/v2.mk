@@ -46,19 +46,21 @@ V2_SRAM_TIES     := v2/sram_ties.tcl
 V2_RESET_TREE    := v2/reset_tree.tcl
 V2_POST_PLACE    := v2/post_place.tcl
 V2_PRE_CTS       := v2/direct_drive.tcl
+V2_POST_TREE     := v2/sram_clock.tcl
 V2_POST_CTS      := v2/post_cts.tcl
 V2_SPARE_GROUPS  := eco/spares/groups.tcl
 V2_PORT_BUDGETS  := v2/port_budgets.tcl
 V2_REPAIR_OPTIONS := tools/v2_repair_options.tcl
 V2_HOOKS         := POST_FLOORPLAN_TCL=$(V2_POST_FLOORPLAN) PRE_GLOBAL_PLACE_TCL=$(V2_PRE_PLACE) \
                     POST_DETAIL_PLACE_TCL=$(V2_POST_PLACE) \
-                    PRE_CTS_TCL=$(V2_PRE_CTS) POST_CTS_TCL=$(V2_POST_CTS) \
+                    PRE_CTS_TCL=$(V2_PRE_CTS) POST_TREE_TCL=$(V2_POST_TREE) POST_CTS_TCL=$(V2_POST_CTS) \
                     PORT_BUDGETS_TCL=$(V2_PORT_BUDGETS)
 
 $(V2_BUILD)/1_floorplan.odb: $(V2_POST_FLOORPLAN) $(V2_PIN_TABLE)
 $(V2_BUILD)/4_global_place.odb: $(V2_PRE_PLACE) $(LP_PRE_PLACE) $(V2_CORE_RESET)
 $(V2_BUILD)/5_place.odb: $(V2_POST_PLACE) $(V2_SRAM_TIES) $(V2_RESET_TREE) $(V2_CORE_RESET) $(V2_REPAIR_OPTIONS)
-$(V2_BUILD)/6_cts.odb: $(V2_PRE_CTS) $(V2_POST_CTS) $(V2_SPARE_GROUPS) $(V2_PORT_BUDGETS) $(V2_REPAIR_OPTIONS)
+$(V2_BUILD)/6_cts.odb: $(V2_PRE_CTS) $(V2_POST_TREE) $(V2_POST_CTS) $(V2_SPARE_GROUPS) $(V2_PORT_BUDGETS) \
+                       $(V2_REPAIR_OPTIONS)
 $(V2_BUILD)/7_route.odb: $(V2_PORT_BUDGETS)
 
 V2_VARIABLES      = BUILD=$(V2_BUILD) \
