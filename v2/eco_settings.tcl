@@ -3,12 +3,13 @@
 # ============================================================================
 
 # Appended to the revision's copy of eco/common.tcl. The thresholds come
-# from the correlation of the closing rounds' extraction with sign-off's
-# (Design Plan, section 11.1). This timer read down to 0.90 of sign-off's
-# slew at a pin, so every pin over 0.88 of the limit is repaired, and it
-# read up to 0.028 ns more hold slack at the 99th percentile of the
-# endpoints near the worst.
-set eco_near_slew      [expr {0.88 * $eco_max_slew}]
+# from the correlation of the closing rounds with sign-off (Design Plan,
+# section 11.1). On long met4 nets in the column gap between the SRAMs
+# this extraction gave 0.70 of sign-off's slew (0.797 against 1.140 ns),
+# so every pin over 0.68 of the limit is repaired. This timer
+# read up to 0.028 ns more hold slack than sign-off at the 99th percentile
+# of the endpoints near the worst.
+set eco_near_slew      [expr {0.68 * $eco_max_slew}]
 set eco_hold_margin    0.03
 
 # The surveys time the output budgets as sign-off times them.
