@@ -125,20 +125,20 @@ pac_v2,bench_idle_start_ns,153040
 pac_v2,bench_lanes,5
 pac_v2,bench_latency_cycles,2705
 pac_v2,bench_line_interval_cycles,3476
-pac_v2,cell_area_um2,791163
-pac_v2,cell_power_mw,87.4458
+pac_v2,cell_area_um2,784296
+pac_v2,cell_power_mw,85.2602
 pac_v2,core_area_um2,4.53563e+06
 pac_v2,die_area_um2,4.6267e+06
 pac_v2,die_aspect_ratio,1.49527
 pac_v2,excepted_endpoints,1766
 pac_v2,exceptions,14
-pac_v2,hold_slack_ns,0.087907
+pac_v2,hold_slack_ns,0.060853
 pac_v2,latency_over_correlation_cycles,285
 pac_v2,line_interval_over_correlation_cycles,1056
 pac_v2,max_delays_ns,50
 pac_v2,period_ns,10
-pac_v2,power_mw,148.455
-pac_v2,setup_slack_ns,0.439923
+pac_v2,power_mw,146.285
+pac_v2,setup_slack_ns,0.307424
 pac_v2,synth_cells,56502
 pac_v2,timed_endpoints,55228
-pac_v2,wire_length_um,3.58634e+06
+pac_v2,wire_length_um,3.58079e+06
