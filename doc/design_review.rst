@@ -804,8 +804,118 @@ and 26 on release 1.3.
        clean clone is measured with it.
      - CI's time in the Integration Notes, section 14.6
 
-9. Checked without fault
-========================
+9. Findings on the recovery of version 2
+========================================
+
+The recovery of version 2 before its tape-out (Hearst-PAC Design Plan,
+section 11) and its changed limits were read against the budgets and at
+limits and mode changes. W1 to W6 were found in the plan and fixed there,
+and 27 to 31 on release 1.4's layout and run record. Run 18 gives every
+figure below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - The layout tool's timer took another reference for the output
+       budgets than sign-off's: the reference register's late arrival for
+       output hold and its early arrival for output setup, the other way
+       round from sign-off, 0.105 ns more pessimistic on ``corr_data``
+       hold at ff_n40C_1v95. Every repair margin was a stock value, and
+       171 hold buffers stood at output ports.
+     - minor
+     - Output delays are moved by the reference register's spread and
+       offset wherever the tree and route stages and the closing rounds'
+       surveys read the constraints. Each margin comes from the measured
+       difference at the same endpoints plus a stated allowance (Design
+       Plan, section 11.1). No hold buffer stands at an output port.
+     - ``make v2-timing-correlation``, run 18, sign-off's slack items
+   * - 28
+     - The core reset was buffered by the placer as chains of up to 30
+       buffers, rebuilt after the tree and followed by a second setup
+       repair of 1,068 cells.
+     - minor
+     - A planned tree from the synchronizer, built once after detailed
+       placement, with its own class (``resettree_*``). No rebuild and no
+       second setup repair.
+     - ``make v2-reset-timing``, sign-off's slack items, run 18
+   * - 29
+     - Placement repair grew to 6,577 cells against the base's 5,142, for
+       no known cause.
+     - minor
+     - Every cell was classed by limit and net. The growth is the guard
+       band's 1.0 ns limit on nets of 1.0 to 1.5 ns, which costs more
+       after placement than in it, and 555 timing cells stay untraced.
+       The setup repairs of placement and of the tree stage, which sized
+       up 7,425 cells on paths that met, now change the cells of failing
+       paths alone.
+     - ``make v2-placement-repair-classes``, run 18
+   * - 30
+     - The SRAMs' tied-off port 1 inputs hung on buffered constant nets
+       shared by several SRAMs, mended by making the buffers ``buf_16``.
+     - minor
+     - Each SRAM's tied inputs take a tie cell of their own on the row
+       nearest its port 1 corner, with no buffer.
+     - ``make v2-check-sram-ties`` and its cases
+       (``make test-v2-check-sram-ties``), sign-off's electrical items
+   * - 31
+     - 27 test-pin cells came from the closing rounds, and the trials that
+       removed them raised the hold buffers at SRAM inputs from 201 to
+       about 430.
+     - minor
+     - Not changed: the rise was not traced, so the 27 cells stay listed
+       with that reason.
+     - run 18, open
+   * - W1
+     - The setup budget was spent before three of the cuts were costed.
+     - serious
+     - Each change was made on a trial layout in the plan's order, and a
+       layout whose closing rounds read under the derived 0.20 ns was
+       dropped or redone.
+     - the table of the Design Plan, section 11.6, sign-off's slack items
+   * - W2
+     - The goals rested on estimates that run 16 contradicts.
+     - serious
+     - The goals are 86.0 mW and 786,000 um2, and run 18 gives every
+       class before and after beside its estimate.
+     - sign-off's goals, run 18
+   * - W3
+     - The hold margins of the tree and route stages and the leaf
+       clustering were literals in the shared stage scripts.
+     - minor
+     - They are settings with the released values as defaults, in a
+       commit of their own, and the six released revisions built
+       byte-identical after it.
+     - the release run's byte-identity, CI's tracks
+   * - W4
+     - No core height at 55% clears the row search's band.
+     - minor
+     - The floorplan reports every margin, gap and channel, and the
+       netlist's floorplan of release 1.4 stands, with 18.16 um row gaps.
+     - ``make v2-check-floorplan``, sign-off's die goals and routing
+   * - W5
+     - A tie cell beside every macro pin cannot be placed.
+     - minor
+     - One tie cell for each SRAM at the nearest row to its port 1
+       corner, with sign-off's 1.0 ns slew read on those nets.
+     - as 30
+   * - W6
+     - The closing rounds' transition threshold would undo a looser
+       margin before them.
+     - minor
+     - The threshold is 0.68 ns, from the least ratio of the closing
+       rounds' slew to sign-off's (0.699, on long met4 nets in the column
+       gap, where their extraction gives 30% less capacitance).
+     - ``make v2-timing-correlation``, sign-off's electrical items, run 18
+
+10. Checked without fault
+=========================
 
 These parts of the plan were recomputed and found correct: bank packing and
 addressing, job and slot counts, product and accumulator widths, the

@@ -640,21 +640,23 @@ and those of run 11 for the grade, and the release run of release 1.2 at
 commit c687cde (run 13) gave them again. The low-power revision's come
 from the release run of release 1.3 at commit 292f763 (run 15), and those
 of ``pac_v2`` from its sign-off run and ``make v2-checks`` at commit
-0c22080 (run 16). The spares and the metal change follow in section 9.2. The grade's power is measured
+c085d84 (Run 18: Recovery of Version 2 Before Tape-Out); release 1.4's
+``pac_v2`` read 3.818 and 0.348 ns, 107.0 ps, 148.5 mW and 87.4 mW of
+standard cells (run 16). The spares and the metal change follow in section 9.2. The grade's power is measured
 with ``clk`` at 8 ns.
 
 ==============================================  =========  =========  =========  =========  =========  =========
 Figure                                          Limit      Base       ECO        Grade      pac_lp     pac_v2
 ==============================================  =========  =========  =========  =========  =========  =========
-Clock insertion, every sink, ss                 4.5 ns     3.910 ns   4.063 ns   3.807 ns   3.904 ns   3.818 ns
-Clock skew, every sink, ss                      0.6 ns     0.435 ns   0.447 ns   0.342 ns   0.391 ns   0.348 ns
-Clock insertion, registers, ss (sign-off)                  3.881 ns   3.877 ns   3.693 ns   3.722 ns   3.683 ns
-Clock skew, registers, ss (sign-off)                       0.378 ns   0.382 ns   0.395 ns   0.373 ns   0.375 ns
-Clock pin slew, tt (sign-off)                   150 ps     97.5 ps    97.5 ps    100.3 ps   98.6 ps    107.0 ps
-Power, full load, tt (sign-off)                            177.0 mW   177.0 mW   223.4 mW   148.2 mW   148.5 mW
-Standard-cell power, busy, tt                              120.9 mW   119.5 mW   152.8 mW   91.8 mW    92.1 mW
-Standard-cell power, idle, tt                              3.51 mW    3.49 mW    4.09 mW    2.34 mW    2.71 mW
-Idle over busy standard-cell power              15%        2.9%       2.9%       2.7%       2.6%       2.9%
+Clock insertion, every sink, ss                 4.5 ns     3.910 ns   4.063 ns   3.807 ns   3.904 ns   3.854 ns
+Clock skew, every sink, ss                      0.6 ns     0.435 ns   0.447 ns   0.342 ns   0.391 ns   0.493 ns
+Clock insertion, registers, ss (sign-off)                  3.881 ns   3.877 ns   3.693 ns   3.722 ns   3.653 ns
+Clock skew, registers, ss (sign-off)                       0.378 ns   0.382 ns   0.395 ns   0.373 ns   0.557 ns
+Clock pin slew, tt (sign-off)                   150 ps     97.5 ps    97.5 ps    100.3 ps   98.6 ps    129.3 ps
+Power, full load, tt (sign-off)                            177.0 mW   177.0 mW   223.4 mW   148.2 mW   146.3 mW
+Standard-cell power, busy, tt                              120.9 mW   119.5 mW   152.8 mW   91.8 mW    89.5 mW
+Standard-cell power, idle, tt                              3.51 mW    3.49 mW    4.09 mW    2.34 mW    2.54 mW
+Idle over busy standard-cell power              15%        2.9%       2.9%       2.7%       2.6%       2.8%
 ==============================================  =========  =========  =========  =========  =========  =========
 
 The base's clock-tree check reads the layout's own extraction at every
@@ -1146,25 +1148,32 @@ open.
   106, because the first clock edge under reset clears the flag that lost
   its reset (``make test-lp-mutant-tests``).
 - ``pac_v2`` keeps 27 test-pin cells that its closing rounds add to the
-  ``scan_en`` tree. The repair after its tree read the test nets without
-  their wires, because nets held constant carry no wire estimate. Trial
-  layouts that estimate them again cut the cells to 18, or to 5 with a
-  margin on the test nets, at 0.13 to 0.15 ns of setup at the closing
-  rounds, and the change is left for the next layout (Run 16: Closure of Version 2 in Full Layers,
-  section 4.3).
-- Of its clock cells below inferred gates, only those of the 40 gates that
-  drive their 8 or 9 flops directly are gone (104 of 948). 171 of its 712
-  hold buffers sit at output ports, mainly ``corr_data``, where the
-  low-power revision has none. The ``corr_data`` registers take their clock
-  before the reference register, and the buffers answer the flow's hold
-  margins of 0.1 ns after the tree and 0.05 ns at global route: by the
-  layout tool's timer on the views' extraction, no port would have less
-  than +0.065 ns at ff_n40C_1v95 without them (``make
-  v2-port-hold-trace``; Run 16: Closure of Version 2 in Full Layers,
-  section 4.5). Smaller margins at the output ports were not tried.
-- Its setup repair after the core reset is built again adds 1,068 cells
-  (1.13 mW). A trial layout without it ended the closing rounds at
-  +0.184 ns of setup, against +0.357 ns.
+  ``scan_en`` tree, because its repair after the tree reads the test nets
+  without their wires. Estimating them again removed most of the cells in
+  run 16's trials but raised the hold buffers at SRAM inputs from 201 to
+  about 430, and that rise was not traced (Run 18: Recovery of Version 2
+  Before Tape-Out, section 9).
+- Of its placer's repair, 555 cells more than the base's break no limit on
+  the final places, and their cause was not traced. The growth on nets of
+  1.0 to 1.5 ns is the cost of the guard band's 1.0 ns limit (Hearst-PAC
+  Design Plan, section 11.3).
+- Its closing rounds' extraction gives long met4 nets in the column gap
+  between the SRAMs about 30% less capacitance than sign-off's, for a cause
+  not found. Their 0.68 ns threshold covers it on the recovered layout,
+  where sign-off's worst data slew is 0.973 ns.
+- On the recovered layout the route stage's view reads up to 0.110 ns more
+  setup slack than sign-off at the 99th percentile, against the 0.088 ns
+  that its 0.10 ns margin was set from, and the closing rounds keep
+  +0.246 ns against their 0.20 ns. The allowance in that 0.20 ns was
+  lowered from 0.05 ns to the 0.003 ns measured on the trials before the
+  last two steps were taken (Run 18, section 9).
+- Its reset tree holds every pin within 300 um of its driver on the plan,
+  and the farthest pin after legalization was not measured.
+- Its setup repairs of placement and of the tree stage use an option of
+  the layout tool's own (``tools/v2_repair_options.tcl``). On another tool
+  the stages run the full repair, which sized up 7,425 cells on paths that
+  met, and a trial layout with it read 796,719 um2 against the 786,000 um2
+  goal (Hearst-PAC Design Plan, section 11.6).
 
 13. Low-power revision
 ======================
@@ -1272,9 +1281,11 @@ cycle timing at every port, ports, pin edges and pin order, clocks, port
 delays, scan chains, resets and guard band, and the metal revision's
 function: STATUS bit 4 REJECTED and ID version 0x02 (Hearst-PAC Interface
 Specification, section 3.3). Its outline, cells, wires and spare cells are
-its own. The figures below come from its sign-off run at commit 0c22080
-and its ``make v2-checks`` (Run 16: Closure of Version 2 in Full Layers), which the release run
-of release 1.4 gave again.
+its own. It was recovered before its tape-out for power and area, with
+the same function, netlist and die (Hearst-PAC Design Plan, section 11).
+The figures below come from its sign-off run at commit c085d84 and its
+``make v2-checks`` (Run 18: Recovery of Version 2 Before Tape-Out).
+Release 1.4's ``pac_v2`` stays buildable from commit 855fdba.
 
 ===============================  ==========================  ============================================
 Item                             pac_lp                      pac_v2
@@ -1306,11 +1317,15 @@ flops' clocks are tied, and they are in no scan chain. Every spare is named
 -----------------------
 
 The outside delays are the base's, and the port budgets count from the mean
-clock arrival at the block's registers: 3.683 ns at ss_100C_1v60, 2.035 ns
-at tt_025C_1v80 and 1.364 ns at ff_n40C_1v95 for ``clk``. The project's
-clock-tree check over every sink of ``clk`` measures 3.818 ns of insertion
-and 0.348 ns of skew at ss_100C_1v60, and sign-off reads at most 107.0 ps
-at the register clock pins at tt_025C_1v80.
+clock arrival at the block's registers: 3.653 ns at ss_100C_1v60, 2.017 ns
+at tt_025C_1v80 and 1.350 ns at ff_n40C_1v95 for ``clk``. The project's clock-tree check over every sink of ``clk`` measures
+3.854 ns of insertion and 0.493 ns of skew at ss_100C_1v60, and sign-off
+reads at most 129.3 ps at the register clock pins at tt_025C_1v80. The
+tree is built to 0.26 ns at ss_100C_1v60 with leaves of at most 30 sinks
+within 80 um. The core reset reaches its 576 reset pins through a buffer
+tree of 142 cells, and arrives between 6.944 and 9.764 ns at
+ss_100C_1v60, with at least +3.990 ns of recovery and +0.905 ns of removal
+slack (``make v2-reset-timing``).
 
 14.3 Power
 ----------
@@ -1322,16 +1337,16 @@ SRAM's typical-only view and are estimates.
 ============================================  ==========  ==========
 Figure                                        pac_lp      pac_v2
 ============================================  ==========  ==========
-Block                                         148.2 mW    148.5 mW
-Standard cells (goal at most 95 mW)           87.2 mW     87.4 mW
+Block                                         148.2 mW    146.3 mW
+Standard cells (goal at most 86.0 mW)         87.2 mW     85.3 mW
 SRAMs (estimate)                              61.0 mW     61.0 mW
-Standard cells, idle with the clock running   2.341 mW    2.714 mW
+Standard cells, idle with the clock running   2.341 mW    2.541 mW
 ============================================  ==========  ==========
 
 The chip joins the supply at both ends of every met5 strap.
 ``signoff/pac_v2.sources.toml``, written from the revision's routed
 layout, lists 96 feed points on ``VDD`` and 96 on ``VSS``. The static drop
-at the strap ends is 0.22% on ``VDD`` and 0.23% on ``VSS``.
+at the strap ends is 0.24% on ``VDD`` and 0.24% on ``VSS``.
 
 14.4 Views
 ----------
@@ -1351,9 +1366,10 @@ differs.
 The configuration is ``signoff/pac_v2.toml``. It includes the locked
 targets in ``signoff/pac_v2.limits.toml`` and the feed points in
 ``signoff/pac_v2.sources.toml``, and compares the revision's ports and pin
-order with the base's routed DEF. Its die is a locked goal of 4,590,000 to
-4,660,000 um2 with a height over width of 1.48 to 1.52, and its
-standard-cell power over the workload a goal of at most 95 mW. ``make
+order with the base's routed DEF. Its die is a locked goal of 4,550,000 to
+4,640,000 um2 with a height over width of 1.48 to 1.52, its standard-cell
+power over the workload a goal of at most 86.0 mW and its standard-cell
+area (``cell_area_um2``) a goal of at most 786,000 um2. ``make
 signoff`` builds the revision and runs its whole sign-off and ``make
 v2-checks`` after the low-power revision's.
 

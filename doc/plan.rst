@@ -1267,3 +1267,226 @@ Spare groups follow section 8.2 on the same 220 um grid with four groups
 around each of ``u_regs``, ``u_ctrl`` and ``u_update``. They are placed in
 free sites after placement and before routing, so they are routed with the
 rest, and the closing rounds leave them as they are.
+
+11. Recovery of version 2
+=========================
+
+Version 2 is recovered in place before its tape-out, with the function,
+RTL patches, model and testbench of release 1.4. Its standard cells must
+take at most 86.0 mW over the locked window and at most 786,000 um2
+(``cell_area_um2``), against 87.45 mW and 791,163 um2 in release 1.4, on a
+die of 4.55 to 4.64 mm2 at 55% of its own routed cells. Each class of
+layout cells is changed where its cause lies, and every change sits in the
+revision's own settings and hooks or behind a setting of the shared stage
+scripts whose default is the released value.
+
+11.1 Port budgets and repair margins
+------------------------------------
+
+The port budgets count from a reference register's clock arrival. For an
+output the layout tool takes that register's late arrival into the hold
+check and its early arrival into the setup check, with credit for the
+common clock path, and sign-off's timer takes the early arrival for hold
+and the late one for setup. With the same extraction the two timers gave
+``corr_data[4]`` +0.244 and +0.349 ns of hold at ff_n40C_1v95, and the
+layout tool was 0.29 ns more pessimistic on output setup at ss_100C_1v60.
+The route stage also reads its constraints before the wires exist, and
+the register it took lay 34 ps (ff) and 90 ps (ss) off the mean arrival
+on global routes. ``v2/port_budgets.tcl`` therefore moves every output
+delay by the reference register's spread between early and late arrival
+and by its offset from the mean, the minimum delays at the fast corner and
+the maximum ones at the slow corner, wherever the tree stage, the route
+stage and the closing rounds' surveys read the constraints. Input delays
+are timed alike by both and are left as they are. With sign-off's own
+extraction the layout tool then reads no setup slack more than 0.005 ns
+above sign-off's, and 99% of the hold slacks at ff_n40C_1v95 no more than
+0.002 ns above.
+
+The margins are set from the amount by which each stage's view of the
+wires reads more slack than sign-off at the same endpoints, measured by
+``make v2-timing-correlation`` on the first trial layout with the budgets
+moved (endpoints within 1.0 ns of the worst setup and 0.5 ns of the worst
+hold). The percentile is taken where the stage's repair is followed by
+another, and the largest value where none follows.
+
+==================================  ==================  ==============  ==========  ==========
+Repair                              View, corner        Measured        Allowance   Margin
+==================================  ==================  ==============  ==========  ==========
+Setup, placement, tree and route    global route, ss    +0.088 (p99)    0.012       0.10 ns
+Hold after the tree                 placement, ff       +0.055 (p99)    0.025       0.08 ns
+Hold at global route                global route, ff    +0.086 (p99)    0.014       0.10 ns
+Hold, closing rounds                extraction, ff      +0.028 (p99)    0.002       0.03 ns
+Transition, closing rounds          extraction, ss      0.699 of the    0.02        0.68 ns
+                                                        slew (least)
+Setup kept by the closing rounds    extraction, ss      +0.195 (most)   0.005       0.20 ns
+==================================  ==================  ==============  ==========  ==========
+
+The allowances cover the cells that later stages add near the endpoint
+(hold), the rerouting of the closing rounds (transition) and their
+resizing (setup), which took at most 0.003 ns of setup in every trial
+layout of section 11.6. The largest setup difference was read on release
+1.4's layout at a lane clock gate's enable, where the first trial layout
+gave 0.128 ns. The closing rounds can only resize cells, so a layout whose
+closing rounds read less than 0.20 ns of setup is not taken.
+
+Sign-off lists the slew of the SRAM pins alone, so the transition row was
+first set from the layout tool with its own extraction against the same
+tool with sign-off's: 0.899 at the least over the pins above half the
+worst, which gave 0.88 ns. Trial layouts then failed sign-off's slew at
+1.014 to 1.141 ns on long met4 nets in the column gap between the SRAMs,
+which the closing rounds read at 0.797 ns and less, 0.699 of sign-off's.
+Both timers agree on those nets with the same extraction, and the
+extraction of the closing rounds gave 0.187 pF where sign-off's gave
+0.262 pF, so the threshold is taken from that ratio. The transitions
+before routing (1.0 ns at placement and at the route stage, 0.9 ns for the
+test pins after the tree) stay as they are: the placement and global-route
+views read down to 0.35 of the slew with sign-off's extraction at a pin, so
+no margin of theirs can bound sign-off's slew, and the closing rounds'
+threshold does.
+
+11.2 Core reset
+---------------
+
+The core reset reaches 576 asynchronous reset pins (536 ``RESET_B``, 40
+``SET_B``) and, through an inverter, the enable logic of 12 unit clock
+gates. Global placement keeps off the net that carries the reset pins, and
+after detailed placement ``v2/reset_tree.tcl`` builds its tree once: the
+pins are split by location until a cluster fits one buffer (32 pins,
+0.285 pF on the estimate), each buffer is placed at its cluster's centre,
+and the levels repeat up to the synthesized inverter. Every pin of a tree
+net lies within 300 um of its driver, a net that reaches over 150 um takes
+a ``buf_16``, and the tree's nets are routed at twice the spacing, because
+the layout tool found nets that reached 330 um behind a ``buf_16`` open to
+a flip by switching neighbours. The tree is kept from later repairs while
+its worst slew on the estimate is under 0.5 ns. The budgets are recovery at
+ss_100C_1v60 (about 9 ns of a 10 ns period behind the synchronizer),
+removal at ss and ff, and the enable of the unit gates. There is no rebuild
+after the tree and no second setup repair.
+
+11.3 Placement repair and setup repair
+--------------------------------------
+
+``make v2-placement-repair-classes`` classes every cell of the placer's
+repair by the limit its original net breaks on the final places. The
+revision's 7,626 cells at placement (39,900 um2) against the base's 5,256
+(28,763 um2) split as follows.
+
+=================================  ================  ================
+Limit                              ``pac_v2``        ``pac``
+=================================  ================  ================
+Capacitance                        3,572 / 18,338    2,806 / 15,217
+Capacitance, ``scan_en``           1,017 / 5,917     906 / 4,598
+Transition                         1,297 / 7,293     356 / 3,038
+Timing, no limit broken            1,612 / 7,147     1,057 / 4,627
+Tied SRAM inputs                   128 / 1,205       131 / 1,283
+Fanout, wire length                0                 0
+=================================  ================  ================
+
+Of the transition class, 1,176 cells (6,520 um2) sit on nets between 1.0
+and 1.5 ns, which the base's 1.5 ns limit left alone: that growth is the
+cost of the guard band's 1.0 ns limit. Giving the placer the base's limit
+moved those cells into the repairs after placement, at 9,100 um2 and
+1.1 mW more (section 11.6), so the placer keeps 1.0 ns. The tied class
+goes with section 11.5 and the reset's 54 cells with section 11.2. The
+growth of the timing class (555 cells) was not traced.
+
+The larger saving lay in the setup repair. Before detailed routing the
+layout tool's setup repair sizes every cell for slack and area together,
+and at placement it sized up 7,425 cells for a miss of 0.004 ns against its
+margin, most on paths that had met. Placement and the tree stage now
+repair only the cells of failing paths (``tools/v2_repair_options.tcl``),
+and the route stage keeps the full repair.
+
+11.4 Clock tree
+---------------
+
+The leaf count follows the clustering and the leaf size the build target.
+Both were changed from measurements of sign-off's register clock-pin slew
+at tt_025C_1v80 with the clustering in use.
+
+=============================  =========  ============  ==============  ==========
+Clustering, build target       Leaves     Clock cells   Clock-pin slew  Clock mW
+=============================  =========  ============  ==============  ==========
+20 sinks in 60 um, 0.2 ns      2,077      2,810         107.0 ps        21.37
+30 sinks in 80 um, 0.2 ns      1,747      2,419         105.5 ps        21.52
+30 sinks in 80 um, 0.26 ns     1,723      2,311         127.8 ps        19.82
+=============================  =========  ============  ==============  ==========
+
+The revision takes 30 sinks within 80 um and 0.26 ns at ss_100C_1v60,
+which leaves 22 ps under sign-off's 150 ps. The tree builder balances the
+registers alone, and with these settings the bank gates' subtrees, up to
+six levels of small cells, brought the window banks' clock pins 0.39 ns
+after the latest register: the project's tree check read 0.652 ns of skew
+over every sink. Every cell from a bank gate down to an SRAM clock pin,
+the gate included, therefore takes the strongest size of its kind right
+after the tree is built (``v2/sram_clock.tcl``), before the stage's
+repairs.
+
+11.5 Constant nets and test pins
+--------------------------------
+
+No buffer drives a tied SRAM input. After detailed placement each SRAM
+takes a ``conb_1`` of its own, on the row nearest its port 1 corner, and
+its tied inputs move onto that cell's nets, which stay under dont_touch.
+The farthest pins lie 410 to 450 um of route from their tie cell, and the
+table banks' write mask makes their HI nets about 1,030 um long.
+``scripts/check_sram_ties.py`` fails on any buffer or inverter between a
+tie cell and an SRAM input. A diode beside each tie cell was tried for the
+nets' met4 side area and made sign-off's antenna check worse, so the nets
+have none. The 27 test-pin cells of the closing rounds
+stay: estimating the test nets' wires before the repair after the tree
+raised the hold buffers at SRAM inputs from 201 to about 430 in run 16's
+trials, and that rise has not been traced.
+
+11.6 Order of the changes
+-------------------------
+
+Each change was made on a trial layout in the order below and its setup at
+the closing rounds read before the next. The closing rounds must keep at
+least 0.20 ns (section 11.1).
+
+====  =============================================  ===========  ============  ========  ==================
+Step  Change                                         Setup (ns)   Cell area     Cell mW   Result
+====  =============================================  ===========  ============  ========  ==================
+0     release 1.4                                    +0.357       791,163       87.45
+1     output budgets as sign-off times them          +0.345
+2     margins of section 11.1                        +0.303
+3     reset tree (first build)                       +0.649       792,180       88.77     taken
+4     placer at the base's 1.5 ns                    +0.436       801,326       89.83     dropped
+5     leaves of 30 in 80 um                          +0.644       796,336       87.82     taken
+6     build target 0.26 ns                           +0.489       789,797       85.89     taken
+7     ties after global placement                    +0.188                               dropped
+8     ties after detailed placement                  +0.609                               taken
+9     reset tree clear of crosstalk                  +0.625       796,719       86.23     taken
+10    power recovery after the tree                  +0.554       793,706                 dropped
+11    few-cell setup repair in all stages            +0.031       777,889                 dropped
+12    few-cell setup repair at placement             +0.268       787,484                 dropped
+13    few-cell setup repair at placement and tree    +0.297       782,019       84.91     taken
+14    SRAM clock branches sized after the repairs    +0.240       780,919                 redone
+15    the same before the repairs, tie diodes        +0.315       782,282                 redone
+16    the same without tie diodes                    +0.246       783,600                 taken
+17    closing rounds' threshold 0.68 ns              +0.246       784,296       85.26     taken
+====  =============================================  ===========  ============  ========  ==================
+
+Step 7 broke the closing rounds' margin and was redone as step 8. Step 10
+was taken back by the repair itself, step 11 broke the margin, and step 12
+left one transition miss after the closing rounds. Step 13 failed the
+project's tree check (section 11.4), step 14 left the tree stage's setup
+repair blind to the sized branches, step 15 failed sign-off's antenna
+check on the tie nets, and steps 13 to 16 failed sign-off's slew at 1.014
+to 1.141 ns (section 11.1). The outcome of each
+step also moves with small changes of placement: the first reset tree
+raised the clock tree by 3,069 um2 and 1.55 mW on an unchanged
+clustering, and a tie cell after global placement cost 0.30 ns of setup.
+
+11.7 Outline
+------------
+
+The netlist is unchanged, so the floorplan of release 1.4 stands: a core
+of 1,738.80 x 2,608.48 um, a die of 1,759.04 x 2,630.24 um (4.627 mm2,
+1.495) and both rows stepped one routing cell away from their channels.
+The floorplan now reports the margins, gaps and channels it stepped: a
+north margin of 24.16 um, channels of 149.26, 156.16 and 159.88 um and two
+row gaps of 18.16 um, which carry the SRAMs' port 1 inputs. The recovered
+cells route at the utilization given in run 18, within one point of 55%,
+so no other die was tried.

@@ -34,6 +34,7 @@ Run   Commit     Stage reached      WNS (ns)   TNS (ns)  Hold (ns)  Overflow    
 15    292f763    release 1.3 [10]   +0.25      0         +0.05      0 [6]        0      0.79 [10]     r15_release_1_3
 16    0c22080    version 2 [11]     +0.44      0         +0.09      0 [6]        0      0.79          r16_version_2
 17    855fdba    release 1.4 [12]   +0.25      0         +0.05      0 [6]        0      0.79 [12]     r17_release_1_4
+18    c085d84    v2 recovery [13]   +0.31      0         +0.06      0 [6]        0      0.78          r18_version_2_recovery
 ====  =========  =================  =========  ========  =========  ===========  =====  ============  ==================
 
 Notes:
@@ -82,3 +83,7 @@ Notes:
     version 2 in full layers, identical to its layout of run 16. Slack is
     the worst of the seven (grade's setup, ECO's hold), and area that of
     version 2.
+13. Version 2 recovered before its tape-out, ``pac_v2`` at 85.26 mW and
+    784,296 um2 of standard cells, signed off in a whole run with 10 jobs
+    after a first whole run of an earlier layout had failed its antenna
+    check.
