@@ -1410,10 +1410,11 @@ Clustering, build target       Leaves     Clock cells   Clock-pin slew  Clock mW
 20 sinks in 60 um, 0.2 ns      2,077      2,810         107.0 ps        21.37
 30 sinks in 80 um, 0.2 ns      1,747      2,419         105.5 ps        21.52
 30 sinks in 80 um, 0.26 ns     1,723      2,311         127.8 ps        19.82
+the same, recovered layout     1,501      1,994         129.3 ps        19.41
 =============================  =========  ============  ==============  ==========
 
 The revision takes 30 sinks within 80 um and 0.26 ns at ss_100C_1v60,
-which leaves 22 ps under sign-off's 150 ps. The tree builder balances the
+which leaves at least 20 ps under sign-off's 150 ps. The tree builder balances the
 registers alone, and with these settings the bank gates' subtrees, up to
 six levels of small cells, brought the window banks' clock pins 0.39 ns
 after the latest register: the project's tree check read 0.652 ns of skew

@@ -18,6 +18,13 @@ c085d84 (whose layout files are those of b6830c5) was built by ``make v2-final``
 Plan, section 11, gives each change and its reason. The comparison is
 release 1.4's ``pac_v2`` (run 16, commit 855fdba).
 
+The hold margins of the tree and route stages, the tree's build target
+and its leaf clustering became settings with the released values as
+defaults in commit 663084a. The six released revisions were then rebuilt
+in a clone of that commit, and their 18 synthesized and final netlists and
+DEFs were SHA-256 identical to release 1.4's; a clone of commit 2557814,
+with the new hooks of the stage scripts, gave the same.
+
 The trial layouts were built from the working tree in build folders of
 their own, with the same thread count, and judged by the closing rounds'
 table and by sign-off's groups run alone (slack, electrical, clocks,

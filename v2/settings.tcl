@@ -24,19 +24,18 @@ set scan_order         gate
 # Hold margins from the correlation of the layout's timer with sign-off at
 # ff_n40C_1v95 on one layout (Design Plan, section 11.1): the 99th
 # percentile of the amount by which each stage's view of the wires reads
-# more slack than sign-off, plus 0.02 ns for the cells that later stages
-# add. The setup margin of 0.1 ns covers the route stage's 0.088 ns.
+# more slack than sign-off, with an allowance for the cells that later
+# stages add. The setup margin of 0.1 ns covers the route stage's 0.088 ns.
 set hold_margin        0.08
 set route_hold_margin  0.10
 
 # Clock tree. Leaves of up to 30 sinks within 80 um and a build target of
 # 0.26 ns at ss_100C_1v60 gave 127.8 ps at the register clock pins at
-# tt_025C_1v80 with that clustering, 22 ps under sign-off's 150 ps
-# (Design Plan, section 11.4).
+# tt_025C_1v80 on a trial layout and 129.3 ps on the recovered one, at
+# least 20 ps under sign-off's 150 ps (Design Plan, section 11.4).
 set cts_build_slew     0.26
 set cts_leaf_size      30
 set cts_leaf_diameter  80
-
 
 # The layout tool's own options for the setup repairs of placement and of
 # the tree stage (Design Plan, section 11.3)
