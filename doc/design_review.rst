@@ -851,7 +851,7 @@ figure below.
      - minor
      - Every cell was classed by limit and net. The growth is the guard
        band's 1.0 ns limit on nets of 1.0 to 1.5 ns, which costs more
-       after placement than in it, and 555 timing cells stay untraced.
+       after placement than in it, and the timing class (555 cells more than the base, 713 after the recovery) stays untraced.
        The setup repairs of placement and of the tree stage, which sized
        up 7,425 cells on paths that met, now change the cells of failing
        paths alone.

@@ -1153,7 +1153,7 @@ open.
   run 16's trials but raised the hold buffers at SRAM inputs from 201 to
   about 430, and that rise was not traced (Run 18: Recovery of Version 2
   Before Tape-Out, section 9).
-- Of its placer's repair, 555 cells more than the base's break no limit on
+- Of its placer's repair, 713 cells more than the base's break no limit on
   the final places, and their cause was not traced. The growth on nets of
   1.0 to 1.5 ns is the cost of the guard band's 1.0 ns limit (Hearst-PAC
   Design Plan, section 11.3).

@@ -1367,20 +1367,25 @@ after the tree and no second setup repair.
 --------------------------------------
 
 ``make v2-placement-repair-classes`` classes every cell of the placer's
-repair by the limit its original net breaks on the final places. The
-revision's 7,626 cells at placement (39,900 um2) against the base's 5,256
-(28,763 um2) split as follows.
+repair by the limit its original net breaks on the final places. Release
+1.4's 7,626 cells at placement (39,900 um2), the recovered layout's 7,179
+(39,668 um2) and the base's 5,256 (28,763 um2) split as follows, in cells
+and um2.
 
-=================================  ================  ================
-Limit                              ``pac_v2``        ``pac``
-=================================  ================  ================
-Capacitance                        3,572 / 18,338    2,806 / 15,217
-Capacitance, ``scan_en``           1,017 / 5,917     906 / 4,598
-Transition                         1,297 / 7,293     356 / 3,038
-Timing, no limit broken            1,612 / 7,147     1,057 / 4,627
-Tied SRAM inputs                   128 / 1,205       131 / 1,283
-Fanout, wire length                0                 0
-=================================  ================  ================
+=================================  ================  ================  ================
+Limit                              ``pac_v2``, 1.4   recovered         ``pac``
+=================================  ================  ================  ================
+Capacitance                        3,572 / 18,338    2,954 / 17,468    2,806 / 15,217
+Capacitance, ``scan_en``           1,017 / 5,917     1,071 / 6,146     906 / 4,598
+Transition                         1,297 / 7,293     1,259 / 7,007     356 / 3,038
+Timing, no limit broken            1,612 / 7,147     1,770 / 7,858     1,057 / 4,627
+Tied SRAM inputs                   128 / 1,205       125 / 1,190       131 / 1,283
+Fanout, wire length                0                 0                 0
+=================================  ================  ================  ================
+
+In the recovered layout the core reset's net is kept from the placer, and
+the tied nets' cells are removed after detailed placement with the tie
+cells of section 11.5.
 
 Of the transition class, 1,176 cells (6,520 um2) sit on nets between 1.0
 and 1.5 ns, which the base's 1.5 ns limit left alone: that growth is the
@@ -1388,7 +1393,7 @@ cost of the guard band's 1.0 ns limit. Giving the placer the base's limit
 moved those cells into the repairs after placement, at 9,100 um2 and
 1.1 mW more (section 11.6), so the placer keeps 1.0 ns. The tied class
 goes with section 11.5 and the reset's 54 cells with section 11.2. The
-growth of the timing class (555 cells) was not traced.
+growth of the timing class (555 cells, 713 after the recovery) was not traced.
 
 The larger saving lay in the setup repair. Before detailed routing the
 layout tool's setup repair sizes every cell for slack and area together,

@@ -279,7 +279,7 @@ shift  ff_n40C_1v95   hold    +0.061   ``u_xbar.g_bank[5].din_q[6]``         ``u
 
 - The 27 test-pin cells of the closing rounds stay, because the rise of the
   hold buffers at SRAM inputs in run 16's trials was not traced.
-- The growth of the placer's timing class (555 cells against the base) was
+- The growth of the placer's timing class (713 cells more than the base, 555 in release 1.4) was
   not traced.
 - The closing rounds' extraction reads less capacitance than sign-off's on
   long met4 nets in the column gap. The threshold covers it on this layout,

@@ -79,7 +79,7 @@ these:
   equivalent and 106 equivalent under resets of the specified length.
 - `pac_v2` keeps 27 test-pin cells from its closing rounds, because the
   rise of hold buffers at SRAM inputs that their fix brought was not
-  traced, and 555 cells of its placer's repair have no traced cause.
+  traced, and 713 cells of its placer's repair have no traced cause.
 - Its closing rounds' extraction gives long nets in the column gap about
   30% less capacitance than sign-off's (0.859 ns read where sign-off's
   worst is 0.973 ns), and their setup margin rests on an allowance measured
