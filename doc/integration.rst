@@ -1390,6 +1390,11 @@ with nothing else running. Every released
 revision therefore stays in CI, and no input comparison with release 1.3
 takes its place.
 
+After version 2's recovery the ``pac_v2`` track has 15 steps, with the
+SRAM tie check and its cases, and ``.ci/run`` on a clean clone of commit
+9469371 passed 96 of 96 steps in 1,602 s (26.7 min), while the release run
+of release 1.5 shared the machine.
+
 CI's clone and build folder grow to 21.4 GiB (22,394,856 KiB, sampled every
 30 s during a run of ``.ci/run`` on a clean clone of commit 73ac4a9, which
 passed 94 of 94 steps in about 1,555 s). A run with less free disk space
