@@ -451,16 +451,17 @@ revision's (``build/pac_lp/eco/views/``, from
 ``constraints/pac_lp_shift.sdc``), which holds the files of section 6.6
 under the same names (section 13.4).
 
-6.9 Views of release 1.4
+6.9 Views of release 1.5
 ------------------------
 
-Release 1.4 hands off seven sets of views, one for each revision, each
+Release 1.5 hands off seven sets of views, one for each revision, each
 written and read back by ``make views`` in the release run from commit
-855fdba. The six sets of release 1.3 are built from layouts that are
-byte-identical to those of release 1.3. The new set is that of ``pac_v2``
+c085d84. Six sets are built from layouts that are byte-identical to those
+of release 1.4. The set of ``pac_v2`` is that of its recovered layout
 (``build/pac_v2/eco/views/``, from ``build/pac_v2/eco/6_finish.odb``, with
-``constraints/pac_lp_func.sdc`` and ``constraints/pac_lp_shift.sdc``), which
-holds the files of section 6.6 under the same names (section 14.4).
+``constraints/pac_lp_func.sdc`` and ``constraints/pac_lp_shift.sdc``), under
+the file names of section 6.6 (section 14.4). Release 1.4's set of
+``pac_v2`` is rebuilt from commit 855fdba.
 
 6.10 Tape-out databases
 -----------------------
@@ -470,7 +471,8 @@ The current stepping is taped out from ``pac``. The next stepping is taped
 out from ``pac_eco_spares``, and ``pac_metal_eco`` is its metal-only change,
 made in mcon, met1 to met4 and their vias on the same base layers. The next
 full-layer tape-out will be made from ``pac_v2``, the low-power design with
-the metal change's function and spare cells. Because the ID version
+the metal change's function and spare cells, recovered for power and area
+in release 1.5 before that tape-out (section 14.1). Because the ID version
 identifies the function and not the database, ``pac_metal_eco`` and
 ``pac_v2`` read the same ID, and software tells them apart by the chip's
 own identification (Hearst-PAC Interface Specification, section 3.3).
@@ -744,20 +746,25 @@ Version 2's whole sign-off with ``--record``           0c22080  10              
                                                                                               beside a release run
 ``make release``, release 1.4                          855fdba  10             186 min        15 to 18 min each, seven
 ``.ci/run``                                            fb65f44  8              27 min         94 steps, alone on the machine
+Version 2's whole sign-off with ``--record``           c085d84  10                            21 min, beside its checks
+``make release``, release 1.5                          c085d84  10             204 min        16 to 21 min each, seven
+``.ci/run``                                            9469371  8              27 min         96 steps, beside a release run
 =====================================================  =======  =============  =============  ==============================
 
-9.4 Targets of release 1.4
+9.4 Targets of release 1.5
 --------------------------
 
 The targets of each revision and the figures measured against them are
-listed in this section. Every figure comes from the release run of release
-1.4 at commit 855fdba (Run 17: Release 1.4) unless the Run column
-names another run. That run gave every figure of the first six revisions
-that the release run of release 1.4 gave, and every figure of ``pac_v2``
-that its sign-off of run 16 gave, but the simulators' run time. Figures that rest on the SRAM's
+listed in this section. The first six revisions build byte-identical in
+release 1.5, and their figures come from the release run of release 1.4 at
+commit 855fdba (Run 17: Release 1.4) unless the Run column names another
+run. That run gave every figure of the first six revisions that the
+release run of release 1.3 gave, but the simulators' run time. The figures
+of ``pac_v2`` come from the release run of release 1.5 at commit c085d84
+(Run 19: Release 1.5). Figures that rest on the SRAM's
 typical-only view (power, drop, timing of paths at the SRAMs) are
-estimates. The verdicts of the seven sign-off runs are given in section
-10.2.
+estimates. The verdicts of the seven sign-off runs are given in sections
+10.2 and 10.3.
 
 The base is the current stepping's revision, signed off by
 ``signoff/pac.toml`` with 30 checks. Its targets and figures are listed
@@ -910,37 +917,40 @@ Cells, synthesized / as placed                    ceiling 140,000, planned about
 ================================================  ==============================================  ======================================  =======================================
 
 Version 2 in full layers is the low-power design with STATUS.REJECTED, ID
-version 0x02 and spare cells, the next full-layer tape-out database
-(section 14, Run 16: Closure of Version 2 in Full Layers). It is signed off by
+version 0x02 and spare cells, the next full-layer tape-out database,
+recovered for power and area before its tape-out (section 14, Run 18:
+Recovery of Version 2 Before Tape-Out). It is signed off by
 ``signoff/pac_v2.toml`` with 31 checks. Its targets and figures are listed
 below.
 
 ================================================  ==============================================  ======================================  =======================================
 Target                                            Limit                                           Measured                                Run
 ================================================  ==============================================  ======================================  =======================================
-Standard-cell power, whole workload, tt           <= 95 mW                                        87.446 mW (estimate)                    release 1.4
-Setup slack, both modes, all corners              >= 0                                            +0.440 ns (ss_100C_1v60)                release 1.4
-Hold slack with 0.06 ns uncertainty               >= 0                                            +0.088 ns (ff_n40C_1v95)                release 1.4
-Maximum transition, worst cell pin, data / clock  1.0 ns                                          0.849 / 0.258 ns, both at ss_100C_1v60  release 1.4, ``make transition-survey``
-Clock insertion and skew, every sink of clk, ss   <= 4.5 ns, <= 0.6 ns                            3.818 ns, 0.348 ns                      release 1.4, clock-tree check
-Register clock pin slew, tt (sign-off)            <= 150 ps                                       107.0 ps                                release 1.4
-Line interval and latency beyond 12,100/L         <= 1,475, <= 375 cycles                         1,056 and 285                           release 1.4
-Hold-buffer area                                  < 2%                                            0.396%                                  release 1.4
-Static drop per rail (estimate)                   <= 3%                                           0.23% (4.11 mV)                         release 1.4
-Power, full load, tt (estimate)                                                                   148.45 mW                               release 1.4
-Idle over busy standard-cell power                <= 15%                                          2.9%                                    release 1.4, idle-power check
-Utilization, routed (plan's definition)           55% +/- 1                                       54.8%                                   release 1.4, floorplan check
-Region density                                    <= 65%                                          61.6% at most                           release 1.4, floorplan check
-Die area                                          4.59 to 4.66 mm2                                4.627 mm2 (1,759.04 x 2,630.24 um)      release 1.4
-Die height over width                             1.48 to 1.52                                    1.495                                   release 1.4
-Pin edges and order                               the base's                                      the base's                              release 1.4
-Spare cells                                       groups of the spares' grid rule                 38 groups, 532 cells, 5,134.9 um2       release 1.4, spares check
-Router DRC, antennas, DRC deck, LVS               clean                                           clean                                   release 1.4
-Mutants, all modules / control                    85%, 70%                                        28 of 30, 18 of 20                      release 1.4
-Equivalence to the patched RTL                    proved                                          synthesized and final                   release 1.4
-Stack against both parents                        proved, lockstep                                six modules proved, 19 lockstep runs    release 1.4, ``make v2-patch-checks``
-Scan shift, four-state simulation                 pass                                            14 chains, 13,346 flops; pass           release 1.4
-Cells, synthesized / as placed                    ceiling 140,000                                 56,502 / 70,058                         release 1.4
+Standard-cell power, whole workload, tt           <= 86.0 mW                                      85.260 mW (estimate)                    release 1.5
+Standard-cell area (``cell_area_um2``)            <= 786,000 um2                                  784,296 um2                             release 1.5
+Setup slack, both modes, all corners              >= 0                                            +0.307 ns (ss_100C_1v60)                release 1.5
+Hold slack with 0.06 ns uncertainty               >= 0                                            +0.061 ns (ff_n40C_1v95)                release 1.5
+Maximum transition, worst cell pin, data / clock  1.0 ns                                          0.859 / 0.298 ns, both at ss_100C_1v60  release 1.5, ``make transition-survey``
+Clock insertion and skew, every sink of clk, ss   <= 4.5 ns, <= 0.6 ns                            3.854 ns, 0.493 ns                      release 1.5, clock-tree check
+Register clock pin slew, tt (sign-off)            <= 150 ps                                       129.3 ps                                release 1.5
+Line interval and latency beyond 12,100/L         <= 1,475, <= 375 cycles                         1,056 and 285                           release 1.5
+Hold-buffer area                                  < 2%                                            0.269%                                  release 1.5
+Static drop per rail (estimate)                   <= 3%                                           0.24% (4.35 mV)                         release 1.5
+Power, full load, tt (estimate)                                                                   146.29 mW                               release 1.5
+Idle over busy standard-cell power                <= 15%                                          2.8%                                    release 1.5, idle-power check
+Utilization, routed (plan's definition)           55% +/- 1                                       54.3%                                   release 1.5, floorplan check
+Region density                                    <= 65%                                          61.7% at most                           release 1.5, floorplan check
+Die area                                          4.55 to 4.64 mm2                                4.627 mm2 (1,759.04 x 2,630.24 um)      release 1.5
+Die height over width                             1.48 to 1.52                                    1.495                                   release 1.5
+Pin edges and order                               the base's                                      the base's                              release 1.5
+Spare cells                                       groups of the spares' grid rule                 38 groups, 532 cells, 5,134.9 um2       release 1.5, spares check
+Tied SRAM inputs                                  no buffer or inverter                           118 inputs on 10 tie cells              release 1.5, SRAM tie check
+Router DRC, antennas, DRC deck, LVS               clean                                           clean                                   release 1.5
+Mutants, all modules / control                    85%, 70%                                        28 of 30, 18 of 20                      release 1.5
+Equivalence to the patched RTL                    proved                                          synthesized and final                   release 1.5
+Stack against both parents                        proved, lockstep                                six modules proved, 19 lockstep runs    release 1.5, ``make v2-patch-checks``
+Scan shift, four-state simulation                 pass                                            14 chains, 13,346 flops; pass           release 1.5
+Cells, synthesized / as placed                    ceiling 140,000                                 56,502 / 69,211                         release 1.5
 ================================================  ==============================================  ======================================  =======================================
 
 9.5 Worst transitions
@@ -966,6 +976,9 @@ signs off the revisions listed below.
 =======  =======  =============================================================================
 Release  Commit   Revisions
 =======  =======  =============================================================================
+1.5      c085d84  base, ECO, ECO with spares (next stepping's tape-out database), metal change,
+                  125 MHz grade, low-power revision, version 2 recovered (next full-layer
+                  tape-out database)
 1.4      855fdba  base, ECO, ECO with spares (next stepping's tape-out database), metal change,
                   125 MHz grade, low-power revision, version 2 in full layers (next full-layer
                   tape-out database)
@@ -977,7 +990,22 @@ Release  Commit   Revisions
 1.0      01b9556  base, ECO
 =======  =======  =============================================================================
 
-10.2 Release 1.4
+10.2 Release 1.5
+----------------
+
+``make release`` was run once from a clean clone of commit c085d84 beside
+the project's checkout, with an empty HOME and the default of 10 jobs. It
+rebuilt the seven revisions, ran the whole sign-off of each with the
+release bars and the project's checks of each, and wrote and read back the
+hand-off views of all seven (section 6.9). It ended with every part
+passing in 204 minutes. The six other revisions build byte-identical to
+release 1.4, and ``pac_v2`` builds identical to its recovered layout of
+run 18 (Run 19: Release 1.5, section 4). Excerpts of the reports are in
+runs/signoff/release15_*_excerpt.txt. Every verdict is that of release 1.4
+(section 10.3), and ``pac_v2`` passes with 31 checks, its power, area, die
+and aspect goals included.
+
+10.3 Release 1.4
 ----------------
 
 ``make release`` was run once from a clean clone of commit 855fdba beside
@@ -1003,7 +1031,7 @@ Low-power        ``signoff/pac_lp.toml``          SIGNOFF PASS  31, frozen, powe
 Version 2        ``signoff/pac_v2.toml``          SIGNOFF PASS  31, frozen, power, die and aspect goals included
 ===============  ===============================  ============  =======================================================
 
-10.3 Release 1.3
+10.4 Release 1.3
 ----------------
 
 ``make release`` was run once from a clean clone of commit 292f763 beside
@@ -1028,7 +1056,7 @@ Metal change     ``signoff/pac_metal_eco.toml``   SIGNOFF PASS  31, frozen inclu
 Low-power        ``signoff/pac_lp.toml``          SIGNOFF PASS  31, frozen, power and die goals included
 ===============  ===============================  ============  ==========================================
 
-10.4 Release 1.2
+10.5 Release 1.2
 ----------------
 
 ``make release`` was run once from a clean clone of commit c687cde beside
@@ -1095,7 +1123,7 @@ sign-off runs take ``SIGNOFF_CORES`` jobs, 10 by default (for example
 12. Open items
 ==============
 
-Every revision of release 1.3 and ``pac_v2`` is signed off, and nothing
+Every revision of release 1.5 is signed off, and nothing
 stands in ``signoff/pending`` or ``tb/pending``. The points below remain
 open.
 

@@ -35,6 +35,7 @@ Run   Commit     Stage reached      WNS (ns)   TNS (ns)  Hold (ns)  Overflow    
 16    0c22080    version 2 [11]     +0.44      0         +0.09      0 [6]        0      0.79          r16_version_2
 17    855fdba    release 1.4 [12]   +0.25      0         +0.05      0 [6]        0      0.79 [12]     r17_release_1_4
 18    c085d84    v2 recovery [13]   +0.31      0         +0.06      0 [6]        0      0.78          r18_version_2_recovery
+19    c085d84    release 1.5 [14]   +0.25      0         +0.05      0 [6]        0      0.78 [14]     r19_release_1_5
 ====  =========  =================  =========  ========  =========  ===========  =====  ============  ==================
 
 Notes:
@@ -87,3 +88,8 @@ Notes:
     784,296 um2 of standard cells, signed off in a whole run with 10 jobs
     after a first whole run of an earlier layout had failed its antenna
     check.
+14. The release run of the seven revisions, each signed off with the
+    release bars: the six other revisions of release 1.4, byte-identical to
+    it, and the recovered version 2, identical to its layout of run 18.
+    Slack is the worst of the seven (grade's setup, ECO's hold), and area
+    that of version 2.
