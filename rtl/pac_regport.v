@@ -38,19 +38,13 @@ module pac_regport (
 
     wire       ack_level;
     wire       ack_seen;
-    wire       ack_sync_rst_n;
     wire       request_start;
     wire       request_answer;
     wire       request_done;
 
-    // The acknowledge synchronizer is cleared while the core is in reset, so
-    // an access pending across a core reset is not acknowledged until the
-    // core has served it again.
-    assign ack_sync_rst_n = rst_reg_n & core_rst_seen_n;
-
     pac_sync u_ack_sync (
         .clk   (reg_clk),
-        .rst_n (ack_sync_rst_n),
+        .rst_n (rst_reg_n),
         .d     (ack_level),
         .q     (ack_seen)
     );
@@ -59,7 +53,11 @@ module pac_regport (
     assign request_answer = req_level & ack_seen;
     assign request_done   = ack_out & ~reg_req & ~ack_seen;
 
-    // handshake state
+    // The core reset reaches this side only through ack_out and through the
+    // acknowledge synchronizer, so every other flop here decides on clean
+    // levels. An answer that meets the core reset drops the request level
+    // without an acknowledge, and the access starts again from the held
+    // request once the core's stale acknowledge has cleared.
     always @(posedge reg_clk or negedge rst_reg_n) begin
         if (!rst_reg_n) begin
             port_ready <= 1'b0;
@@ -72,7 +70,7 @@ module pac_regport (
             end else if (request_answer) begin
                 req_level <= 1'b0;
             end
-            if (request_answer) begin
+            if (request_answer & core_rst_seen_n) begin
                 ack_out <= 1'b1;
             end else if (request_done) begin
                 ack_out <= 1'b0;

@@ -87,7 +87,7 @@ reason = "the SRAM model's read delay and output hold are its timing, which a mo
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
-reason = "each reset asserts asynchronously and is released through two flops of its own domain"
+reason = "each reset asserts asynchronously and is released through two flops of the domain that it clears; the core reset seen on reg_clk gates only the set of the acknowledge flop, which alone decides an answer, and the other reg_clk flops see the core reset only through the acknowledge synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
