@@ -37,7 +37,7 @@ corr_last          out    1       clk       last beat of a sector
 corr_valid         out    1       clk       beat valid
 corr_ready         in     1       clk       beat taken when high with corr_valid
 frame_start        in     1       clk       one-cycle pulse, start of a frame
-reg_clk            in     1                 register port clock, 25 MHz
+reg_clk            in     1                 register port clock, up to 25 MHz
 reg_rst_n          in     1       async     register port reset, active low
 reg_req            in     1       reg_clk   request level
 reg_write          in     1       reg_clk   1 for a write, 0 for a read
@@ -51,7 +51,8 @@ scan_in            in     N+1     both      chain inputs (section 6)
 scan_out           out    N+1     both      chain outputs, 0 while scan_en is low
 =================  =====  ======  ========  =========================================
 
-``clk`` and ``reg_clk`` are asynchronous to each other. Every input of the
+``clk`` and ``reg_clk`` are asynchronous to each other, and ``reg_clk`` may
+stop between accesses while neither reset is asserted. Every input of the
 ``clk`` and ``reg_clk`` groups is sampled on the rising edge of its clock,
 and every output changes only after that edge.
 
@@ -73,14 +74,17 @@ the beat after it starts a new line. Either way the line is discarded and
 STATUS.FRAMING is set.
 
 ``s_axis_tready`` is low while the core is in reset, during a table clear
-and while one is pending (section 4.3), and while the window banks hold a
-complete line that correlation has not yet read. Correlation of a line
-starts only once the aperture integrator has passed the previous line to
-the update stage, so a front end that holds ``corr_ready`` low stalls the
-stream after one more line, and no line is lost. ``s_axis_tready`` is
-also low for at least one cycle after an idle period, because a beat that arrives while capture's clock is stopped
-restarts that clock first, and for up to two cycles between lines. Gaps in
-``s_axis_tvalid`` are allowed anywhere in a line.
+and, for first beats, while one is pending (section 4.3), and while the
+window banks hold a complete line that correlation has not yet read. Once a
+line's first beat is accepted, ``s_axis_tready`` stays high to its last
+beat unless ``rst_n`` asserts. Correlation of a line starts only once the
+aperture integrator has passed the previous line to the update stage. With
+``corr_ready`` held low the block therefore takes the line whose
+corrections wait and one more processed line before it stalls the stream,
+and no line is lost. ``s_axis_tready`` is also low for exactly one cycle
+after an idle period, because a beat that arrives while capture's clock is
+stopped restarts that clock first, and for up to two cycles between lines.
+Gaps in ``s_axis_tvalid`` are allowed anywhere in a line.
 
 1.3 Correction stream
 ---------------------
@@ -92,16 +96,21 @@ Beat ``m`` (0 to 15) holds the new table values of elements ``4m`` to
 sector on every beat and ``corr_last`` is high on beat 15. A beat is taken
 on a rising edge with ``corr_valid`` and ``corr_ready`` both high.
 ``corr_valid``, ``corr_data``, ``corr_sector`` and ``corr_last`` are held
-while ``corr_ready`` is low. Between beats the three data outputs hold the
-last beat's values. After ``rst_n`` ``corr_sector`` and ``corr_last`` are 0,
-and ``corr_data`` is undefined until the first beat. The block never drops a line: while the front
-end holds ``corr_ready`` low, lines back up and ``s_axis_tready`` falls.
+while ``corr_valid`` is high and ``corr_ready`` is low. Between the beats of
+a line the three data outputs hold the last beat's values. Between lines
+``corr_sector`` can change while ``corr_valid`` is low. ``corr_sector`` and
+``corr_last`` are 0 from the assertion of ``rst_n``, and ``corr_data`` is
+undefined until the first beat. The block never drops a line: while the
+front end holds ``corr_ready`` low, lines back up and ``s_axis_tready``
+falls.
 
 A table value ``T`` is a delay correction in units of 1/16 sample. A
 positive value means that the element's echo arrives late against the
 aperture's fitted line, so the front end must read that channel later, by
 ``T / 16`` samples, on the next firing of that sector. With this sign the
-correction loop converges for every gain from 1/256 to 1 (GAIN 1 to 256).
+correction loop converges for every gain from 1/256 to 1 (GAIN ``G`` of 1
+to 256) until each element's residual is under ``8 / G`` samples, below
+which its update rounds to 0 (section 2.6).
 
 1.4 Frame start
 ---------------
@@ -131,8 +140,10 @@ correction stream unchanged. They set STATUS.OVERFLOW, STATUS.NOSECTOR and
 STATUS.FRAMING respectively. A line that is discarded for several reasons
 sets each of their flags and is counted once. Every other line is
 processed: its correction beats are streamed and it is counted in
-LINES.PROCESSED. Both counts are taken when the line's last beat is
-accepted.
+LINES.PROCESSED. Both counts are taken, and the flags of a discarded line
+set, on the second ``clk`` edge after the edge that accepts the line's last
+beat. REJECTS counts, and STATUS.SATURATED and STATUS.REJECTED set,
+between the line's last beat and its last correction beat.
 
 2.2 Settings of a line
 ----------------------
@@ -233,16 +244,18 @@ beat of a line to the accepted last correction beat is at most
 Within these limits the timing is exact. A line that is offered while a
 processed line is in correlation has its first beat accepted exactly
 ``48 ceil(252 / L) + 5`` cycles after the last beat of the processed line,
-provided that the line before that has streamed its last correction beat by
-then and no clear is requested. Back-to-back lines therefore follow each
-other every ``1,024 + 48 ceil(252 / L) + 4`` cycles. With ``corr_ready`` high
-from the first beat of a line to its last correction beat, the latency is
-``48 ceil(252 / L) + 253 + L`` cycles for 2, 3 or 4 lanes. Five lanes do not
-divide the 252 estimates of a line, and the order in which the last two are
-taken depends on the lines processed since ``rst_n``. The latency is then
-``48 ceil(252 / L) + 255`` to ``48 ceil(252 / L) + 258`` cycles, and
-``48 ceil(252 / L) + 257`` cycles for the first line processed after
-``rst_n``.
+provided that the line before that had streamed its last correction beat by
+the processed line's last beat and no clear is requested. If that line
+streams its last correction beat later, the first beat is accepted at most
+``48 ceil(252 / L) + 5`` cycles after it. Back-to-back lines therefore
+follow each other every ``1,024 + 48 ceil(252 / L) + 4`` cycles. With
+``corr_ready`` high from the first beat of a line to its last correction
+beat, the latency is ``48 ceil(252 / L) + 253 + L`` cycles for 2, 3 or 4
+lanes. Five lanes do not divide the 252 estimates of a line, and the order
+in which the last two are taken depends on the lines processed since
+``rst_n``. The latency is then ``48 ceil(252 / L) + 255`` to
+``48 ceil(252 / L) + 258`` cycles, and ``48 ceil(252 / L) + 257`` cycles for
+the first line processed after ``rst_n``.
 
 3. Register port
 ================
@@ -261,9 +274,10 @@ The register port is a four-phase handshake on ``reg_clk``:
 4. The block drops ``reg_ack``. The host can raise ``reg_req`` again on the
    edge after it sees ``reg_ack`` low.
 
-An access takes about 3 ``reg_clk`` cycles plus 6 ``clk`` cycles from
-``reg_req`` to ``reg_ack``. ``reg_ack`` never rises while either reset is
-asserted, and never falls while ``reg_req`` is high.
+Outside a reset and its release stages, ``reg_ack`` rises at most 4
+``reg_clk`` cycles plus 4 ``clk`` cycles after ``reg_req`` rises, and falls
+at most as long after ``reg_req`` falls. ``reg_ack`` never rises while
+either reset is asserted, and never falls while ``reg_req`` is high.
 
 3.2 Register map
 ----------------
@@ -377,9 +391,11 @@ A clear requested by CONTROL.CLEAR waits until no line is in flight. From
 the request, no new first beat is accepted. A line that was accepted,
 wholly or in part, before the request completes capture, correlation, its
 table update and its correction stream first. The table is then cleared
-(all 32 x 64 values to 0), which takes 512 cycles, and CONTROL.CLEAR falls
-on the edge on which ``s_axis_tready`` may rise again. The correction
-stream therefore never carries a value from both sides of a clear.
+(all 32 x 64 values to 0). CONTROL.CLEAR falls, and ``s_axis_tready`` may
+rise, 516 cycles after the later of the edge that serves the write and the
+edge that takes the last beat of the lines in flight (for a processed line,
+its last correction beat). The correction stream therefore never carries a
+value from both sides of a clear.
 
 4.4 Frame start and lines
 -------------------------
@@ -393,15 +409,16 @@ A ``frame_start`` applies to the first beat accepted on its edge or later
 5.1 Core reset
 --------------
 
-``rst_n`` asserts asynchronously and is released through two ``clk``
-stages. While it is asserted, and until the table clear that follows it
-is complete (512 cycles), ``s_axis_tready`` is low. ``corr_valid`` is low
-from the assertion. The line in flight, the table, every register of the
-register file, STATUS, LINES, REJECTS and the sector are reset, and the
-sector is unknown until the next ``frame_start`` (section 2.1). A stored
-``frame_start`` is lost, and so is one that arrives while ``rst_n`` is
-asserted. One that arrives after the release, during the table clear, is
-stored and applies to the first line.
+``rst_n`` asserts asynchronously and is released through two ``clk`` stages.
+While it is asserted, and until the table clear that follows it is complete
+on the 517th ``clk`` edge after the release of ``rst_n``, ``s_axis_tready``
+is low. ``corr_valid`` is low from the assertion. The line in flight, the
+table, every register of the register file, STATUS, LINES, REJECTS and the
+sector are reset, and the sector is unknown until the next ``frame_start``
+(section 2.1). A stored ``frame_start`` is lost, and so is one that arrives
+while ``rst_n`` is asserted. One that arrives on the third ``clk`` edge
+after the release or later, during the table clear, is stored and applies to
+the first line. One on the first two edges can be lost.
 
 An access on the register port that has not been acknowledged when
 ``rst_n`` asserts is held: ``reg_ack`` stays low, and the access is
