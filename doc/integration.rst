@@ -76,9 +76,10 @@ asynchronous to each other, and the chip may source them independently.
 Clock          Functional mode  Shift mode      Relation
 =============  ===============  ==============  ===========================================
 ``clk``        100 MHz          20 MHz          core clock, also used by the front end
-``reg_clk``    25 MHz           20 MHz          asynchronous to ``clk``
+``reg_clk``    up to 25 MHz     20 MHz          asynchronous to ``clk``
 =============  ===============  ==============  ===========================================
 
+``reg_clk`` may stop between accesses while neither reset is asserted.
 ``test_mode`` and ``scan_en`` must be held at 0 in functional operation.
 
 2.2 Insertion delay and balancing
@@ -87,11 +88,12 @@ Clock          Functional mode  Shift mode      Relation
 The block's tree from the ``clk`` pin to its registers is built for an
 insertion delay of at most 4.5 ns and a skew of at most 0.6 ns at
 ss_100C_1v60. It contains clock buffers and clock inverters only, and is
-built to 0.45 ns of slew on every clock path, so no pin of the tree exceeds
-0.6 ns. The port budgets below count from the mean clock arrival at the
-block's registers, not from the pin. The chip therefore balances its own
-clock tree so that the block's pin arrival plus its measured insertion delay
-matches the arrival at the front end's registers, at each corner.
+built to 0.2 ns of slew on every clock path (0.26 ns in ``pac_v2``, section
+14.2), so no pin of the tree exceeds 0.6 ns. The port budgets below count
+from the mean clock arrival at the block's registers, not from the pin. The
+chip therefore balances its own clock tree so that the block's pin arrival
+plus its measured insertion delay matches the arrival at the front end's
+registers, at each corner.
 
 The budgets that the chip must meet at the block's pins are listed below.
 They assume a ``sky130_fd_sc_hd__buf_2`` driving every input and 15 fF on

@@ -270,10 +270,12 @@ balance the rising edge but let the falling edges, on which the SRAMs launch
 their read data, spread by about 1 ns.
 
 Slew in the tree must stay under 0.6 ns at the slow corner, so the next
-stepping never needs a new clock buffer. The tree is built to 0.45 ns on
-every clock path, because a limit on the register pins alone left inner
-levels near 0.9 ns after routing. It is built to half of the 0.6 ns skew
-budget, which leaves the rest to routing. The register port's tree on
+stepping never needs a new clock buffer, and sign-off holds the register
+clock pins to 150 ps at tt_025C_1v80. The tree is built to 0.2 ns on every
+clock path at ss_100C_1v60, because a limit on the register pins alone left
+inner levels near 0.9 ns after routing. ``pac_v2`` is built to 0.26 ns
+(section 11.4). The tree is built to half of the 0.6 ns skew budget, which
+leaves the rest to routing. The register port's tree on
 ``reg_clk`` is small and sits at the north end of the west strip.
 
 3.2 Clock gates
