@@ -424,8 +424,11 @@ An access on the register port that has not been acknowledged when
 ``rst_n`` asserts is held: ``reg_ack`` stays low, and the access is
 performed after the reset with the reset values of the registers. An
 access whose ``reg_ack`` is already high completes its handshake normally.
-Whether a write performed before the reset survives depends only on
-whether it is a register that the reset clears, which all are.
+An access whose acknowledge edge meets the assertion of ``rst_n`` either
+completes normally, with the data that the core read before the reset, or
+is held and performed after the reset. Whether a write performed before
+the reset survives depends only on whether it is a register that the reset
+clears, which all are.
 
 5.2 Register port reset
 -----------------------
