@@ -98,6 +98,9 @@ include lp/lp.mk
 # Module proofs of the mutants that survive the bench.
 include mutants/proofs.mk
 
+# The register port under a core reset at each edge of its handshake.
+include tests/regport_reset/regport_reset.mk
+
 # The next stepping with spare cells, and the metal-only change on it.
 include eco/spares.mk
 include eco/metal.mk
@@ -146,7 +149,7 @@ test-check-excerpts:
 # sign-off run first, then the project's own checks of what it does not
 # measure; then the hand-off views of all seven. Every one runs, and the target fails if any of them failed.
 # `make release` adds the release bars of the sign-off command.
-PROJECT_CHECKS := check-floorplan layout-checks fourstate equiv gate-rules
+PROJECT_CHECKS := check-floorplan layout-checks fourstate equiv gate-rules regport-reset-bench
 ECO_CONFIG     := signoff/$(TOP)_eco.toml
 SIGNOFF_FLAGS  ?=
 
