@@ -15,8 +15,9 @@ of the Hearst-PAC Design Plan and the Hearst-PAC Interface Specification.
 Faults found later in the design and the flow are listed in section 4.
 Those found in the plans of later revisions are listed by revision: the
 125 MHz grade in section 5, the spare cells and the metal-only change in
-section 6, the low-power revision in section 7 and version 2 in full
-layers in section 8.
+section 6, the low-power revision in section 7, version 2 in full layers
+in section 8 and its recovery in section 9. Section 10 gives a fault of the
+register port's reset found after release 1.5.
 
 Bench runs are named by the testbench's ``+test`` argument. Layout findings
 are covered by the floorplan check that CI runs
@@ -914,7 +915,44 @@ figure below.
        gap, where their extraction gives 30% less capacitance).
      - ``make v2-timing-correlation``, sign-off's electrical items, run 18
 
-10. Checked without fault
+10. Findings on the register port reset
+=======================================
+
+Case 32 was found on the register port's RTL after release 1.5, by
+reading the paths of each reset's assertion into the other clock's domain.
+A zero-delay simulation shows only the correct outcome, and the sign-off's
+reset crossing entry named the release of each reset alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - The core reset seen on ``reg_clk`` cleared the acknowledge
+       synchronizer asynchronously, so its assertion reached the D inputs
+       of ``req_level``, ``ack_out`` and the 32 read data holding flops,
+       none of which it resets. At an acknowledge edge each could take the
+       old or the new value. ``reg_ack`` could then rise with the core in
+       reset while the request stayed pending, and the second acknowledge
+       of that request answered the host's next access, so a write was
+       lost, or a read returned bits of two values.
+     - serious
+     - The acknowledge synchronizer is reset by the register port reset
+       alone, and the core reset seen on ``reg_clk`` gates only the set of
+       ``ack_out``, the one flop that decides an answer. An answer that
+       meets the core reset clears the request level with no acknowledge,
+       and the access starts again from the held request (Design Plan,
+       section 3.4). The reset crossing entry of every revision's sign-off
+       configuration says so.
+     - ``make regport-reset-bench``, which fails on
+       tests/cases/regport_reset_clear.patch, and ``+test=resets``
+
+11. Checked without fault
 =========================
 
 These parts of the plan were recomputed and found correct: bank packing and

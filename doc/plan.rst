@@ -343,14 +343,30 @@ Instance output      Wrapper             Clock        Use
 ===================  ==================  ===========  ======================================================
 ``rst_core_n``       ``pac_reset_sync``  ``clk``      every core flop that has a reset
 ``rst_reg_n``        ``pac_reset_sync``  ``reg_clk``  register port flops
-``core_rst_seen_n``  ``pac_reset_sync``  ``reg_clk``  holds the acknowledge synchronizer clear in core reset
+``core_rst_seen_n``  ``pac_reset_sync``  ``reg_clk``  blocks the set of the port's acknowledge in core reset
 request level        ``pac_sync``        ``clk``      host request into the core
 acknowledge level    ``pac_sync``        ``reg_clk``  core acknowledge back to the port
 ===================  ==================  ===========  ======================================================
 
 Address, write data and read data cross as held words qualified by those
 levels. Their holding registers have no reset, so a reset of either side
-cannot alter a word that the other side is about to take. The synchronized
+cannot alter a word that the other side is about to take.
+
+The core reset reaches the port's ``reg_clk`` side in two places only. It
+clears the acknowledge level, which the port sees through its synchronizer,
+and its copy on ``reg_clk`` blocks the set of ``ack_out``, the one flop that
+decides whether an access is answered. Every other flop of the port takes
+levels that change only on ``reg_clk`` edges, so all of them agree at an
+edge that meets the assertion. An answer that meets the core reset clears
+the request level with no acknowledge, and the port starts the access again
+from the host's held request once the stale acknowledge has cleared, so the
+access is performed after the reset. The register port reset reaches the
+core only through the request synchronizer. Where a reset's assertion
+reaches a flop of its own domain that has no reset (the holding registers
+and the read data register), that flop is loaded again before it is next
+read, at the next request or at the access performed after the reset.
+
+The synchronized
 core reset fans out to a few thousand flops through a buffered tree and is
 timed for recovery and removal like a data path.
 
