@@ -71,6 +71,10 @@ synth: $(NETLIST) $(SRAM_LIB)
 # Layout
 # ----------------------------------------------------------------------------
 
+# The base's signal pins keep their released places and order, read from
+# the table of its pins, so that a netlist change moves no pin.
+POST_FLOORPLAN_TCL ?= grade/post_floorplan.tcl
+
 # The layout stages come from flow/flow.mk, which provides the targets
 # floorplan, place and layout and sets PLACED_DEF.
 -include flow/flow.mk

@@ -244,6 +244,61 @@ if {[llength $data_nets] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Buffers fed across macro rows
+# ----------------------------------------------------------------------------
+
+# A net from one channel between the macro rows to another on the same side
+# of the column gap is routed through the gap, a detour that the repair's
+# estimates do not see. A buffer at the far end of such a net that still
+# misses is moved along its row to the gap, so that its input and output
+# wires share the detour.
+set gap_left  1e30
+set gap_right -1e30
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box dy] > 4 * [$box dx]} {
+        set gap_left  [expr {min($gap_left, [$box xMin])}]
+        set gap_right [expr {max($gap_right, [$box xMax])}]
+    }
+}
+set units [$block getDbUnitsPerMicron]
+set moved_buffers 0
+if {$eco_gap_moves && $gap_right > $gap_left} {
+    foreach miss [slew_misses $eco_max_slew] {
+        set pin_name [lindex $miss 0]
+        if {![regexp {^(.+)/A$} $pin_name -> inst_name]} {
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"
+            || ![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set drivers [net_driver_cells [pin_net $pin_name]]
+        if {[llength $drivers] != 1} {
+            continue
+        }
+        set driver [$block findInst [get_full_name [lindex $drivers 0]]]
+        lassign [$inst getLocation] x y
+        lassign [$driver getLocation] driver_x driver_y
+        set east [expr {$x > $gap_right && $driver_x > $gap_right}]
+        set west [expr {$x < $gap_left && $driver_x < $gap_left}]
+        if {!($east || $west) || abs($y - $driver_y) < 200 * $units} {
+            continue
+        }
+        set width [[$inst getMaster] getWidth]
+        set new_x [expr {$east ? $gap_right + 2 * $units : $gap_left - $width - 2 * $units}]
+        $inst setPlacementStatus PLACED
+        $inst setLocation $new_x $y
+        set fix_of($inst_name) data_transition
+        puts "eco: buffer $inst_name moved from [format %.2f [expr {double($x) / $units}]] to\
+              [format %.2f [expr {double($new_x) / $units}]] um, its driver lies across the macro rows"
+        incr moved_buffers
+    }
+}
+puts "eco: $moved_buffers buffers fed across the macro rows moved to the column gap"
+
+# ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
 

@@ -28,6 +28,10 @@ set eco_slew_margin    20
 set eco_hold_margin    [env_or ECO_HOLD_MARGIN 0.0]
 set eco_setup_margin   0.0
 
+# A buffer that misses at the far end of a net routed around the macro rows
+# is moved to the column gap (1_repair.tcl).
+set eco_gap_moves      1
+
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------

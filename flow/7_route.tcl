@@ -89,6 +89,31 @@ if {$overflow > 0} {
     error "route: global route leaves $overflow gcell edges over capacity, see $congestion"
 }
 
+# The repairs above read placement estimates for the nets that they made,
+# so a net that the global route takes around a macro, or a hold buffer
+# that drives a long wire from beside its driver, can still miss the
+# transition limit. Both are repaired on the global routes, and the routes
+# of the changed nets are redone.
+if {$route_slew_on_routes} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin {*}$route_setup_options
+    repair_timing -hold -hold_margin $route_hold_margin
+    detailed_placement
+    file delete $congestion
+    global_route -end_incremental -congestion_report_file $congestion
+    set overflow 0
+    if {[file exists $congestion]} {
+        set report [open $congestion]
+        set overflow [regexp -all -line {^violation type:} [read $report]]
+        close $report
+    }
+    if {$overflow > 0} {
+        error "route: global route after the transition repair leaves $overflow gcell edges over capacity, see $congestion"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------

@@ -101,6 +101,7 @@ set cts_leaf_diameter  60
 # Hold repair, after the tree on placement estimates and at global route
 set hold_margin        0.1
 set route_hold_margin  0.05
+set route_slew_on_routes 1
 
 # Scan. Within each clock the flops are ordered by location ("location"),
 # or by clock gate first and by location within a gate ("gate").

@@ -7,3 +7,7 @@
 # (1.076 ns against 0.939 ns), which the base's 95% threshold left alone. The
 # grade's rounds repair every pin over 85% of the limit.
 set eco_near_slew      [expr {0.85 * $eco_max_slew}]
+
+# Buffers at the far end of a net routed around the macro rows are not
+# moved to the column gap. The rounds of this revision close without it.
+set eco_gap_moves      0

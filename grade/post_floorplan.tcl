@@ -1,13 +1,14 @@
 # ============================================================================
-# post_floorplan.tcl : the base's pin edges and pin order, for the grade
+# post_floorplan.tcl : the base's released pin edges and pin order
 # ============================================================================
 
-# The base's pin placement follows its own netlist and die, so in the grade's
-# die it gives other orders along each edge. The grade keeps the base's edges
-# and order: every signal pin is moved to the base's place, read from the
-# table that scripts/pin_table.py writes from the base's routed DEF. North and
-# south pins keep their distance from the west edge. West pins keep their
-# distance from the clock pin, which both floorplans put at the die's middle.
+# The pin placement follows the netlist and the die, so in another netlist
+# or die it gives other orders along each edge. Every revision keeps the
+# base's released edges and order: every signal pin is moved to the base's
+# place, read from the table that scripts/pin_table.py writes from the base's
+# routed DEF. North and south pins keep their distance from the west edge.
+# West pins keep their distance from the clock pin, which every floorplan
+# puts at the die's middle.
 # The moves are checked against the table, and any pin that is not in both
 # the table and the design stops the stage.
 

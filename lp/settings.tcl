@@ -13,3 +13,8 @@
 # the next figure that places them is used, and the revision routes at
 # 54.2% (816,792 um2 with taps, run 14).
 set routed_growth      1.368
+
+# The route stage's second transition repair, on the global routes, is left
+# out. The closing rounds of this revision repair what the route stage
+# leaves, on the extracted detailed routes.
+set route_slew_on_routes 0

@@ -18,3 +18,7 @@ proc load_one_corner {db corner spef sdc} {
     load_one_corner_as_read $db $corner $spef $sdc
     uplevel #0 [list source v2/port_budgets.tcl]
 }
+
+# Buffers at the far end of a net routed around the macro rows are not
+# moved to the column gap. The rounds of this revision close without it.
+set eco_gap_moves      0

@@ -40,3 +40,8 @@ set cts_leaf_diameter  80
 # The layout tool's own options for the setup repairs of placement and of
 # the tree stage (Design Plan, section 11.3)
 source tools/v2_repair_options.tcl
+
+# The route stage's second transition repair, on the global routes, is left
+# out. The closing rounds of this revision repair what the route stage
+# leaves, on the extracted detailed routes.
+set route_slew_on_routes 0
