@@ -69,6 +69,26 @@ proc logic_driver {net} {
     return $inst
 }
 
+# Back through buffers and pairs of inverters to the cell that computes the
+# same value.
+proc value_driver {net} {
+    set inst [driver_of $net]
+    while {1} {
+        set master [master_of $inst]
+        if {[regexp {^(buf|clkbuf)_\d+$} $master]} {
+            set inst [driver_of [pin_net $inst A]]
+        } elseif {[regexp {^(inv|clkinv)_\d+$} $master]} {
+            set before [driver_of [pin_net $inst A]]
+            if {![regexp {^(inv|clkinv)_\d+$} [master_of $before]]} {
+                return $inst
+            }
+            set inst [driver_of [pin_net $before A]]
+        } else {
+            return $inst
+        }
+    }
+}
+
 proc distance {inst x y} {
     lassign [$inst getLocation] ix iy
     return [expr {abs($ix - $x) + abs($iy - $y)}]
@@ -197,15 +217,24 @@ set read8 [read_term 8]
 set read9 [read_term 9]
 
 # Bit 8's ID term is a nand3 input, the nand of the decodes of address
-# bits [7:4] and [3:0] at zero: the inverted ID select.
+# bits [7:4] and [3:0] at zero: the inverted ID select. The upper decode is
+# a nor2, or an or4 taken inverted by a nand2b. Repair may have put buffers
+# or pairs of inverters on any of these nets.
 set read8_terms [expect_driver [pin_net $read8 C1] nand3_*]
 set id_pin ""
 foreach pin {A B C} {
-    set candidate [driver_of [pin_net $read8_terms $pin]]
-    if {[string match nand2_* [master_of $candidate]]} {
-        set upper [logic_driver [pin_net $candidate A]]
-        set lower [logic_driver [pin_net $candidate B]]
+    set candidate [value_driver [pin_net $read8_terms $pin]]
+    set master [master_of $candidate]
+    if {[string match nand2_* $master]} {
+        set upper [value_driver [pin_net $candidate A]]
+        set lower [value_driver [pin_net $candidate B]]
         if {[string match nor2_* [master_of $upper]] && [string match nor3b_* [master_of $lower]]} {
+            set id_pin $pin
+        }
+    } elseif {[string match nand2b_* $master]} {
+        set upper [value_driver [pin_net $candidate A_N]]
+        set lower [value_driver [pin_net $candidate B]]
+        if {[string match or4_* [master_of $upper]] && [string match nor3b_* [master_of $lower]]} {
             set id_pin $pin
         }
     }
