@@ -1112,6 +1112,7 @@ Command                          What it does
 ``make signoff``                 all seven rebuilt, their whole sign-off runs and project checks
 ``make release``                 the same with the release bars
 ``make sched-bench``             the scheduler's own bench, which kills mutant 22
+``make regport-reset-bench``     the register port's bench of ``rst_n`` at each handshake edge
 ``make mutant-proofs``           module proofs of the surviving mutants 22 and 95
 ``.ci/run``                      continuous integration, every revision through routing
 ===============================  ===============================================================
@@ -1120,7 +1121,7 @@ Command                          What it does
 ``make lp-TARGET`` for the low-power revision, and ``make v2-TARGET`` for
 version 2 in full layers. The whole
 sign-off runs take ``SIGNOFF_CORES`` jobs, 10 by default (for example
-``make signoff SIGNOFF_CORES=4``). The RTL is frozen at commit 070b657.
+``make signoff SIGNOFF_CORES=4``). The RTL is frozen at commit 34b7995.
 
 12. Open items
 ==============
