@@ -89,6 +89,84 @@ if {$overflow > 0} {
     error "route: global route leaves $overflow gcell edges over capacity, see $congestion"
 }
 
+# A buffer in a channel between the macro rows whose driver lies in another
+# channel of the same macro column is fed through the nearest vertical
+# corridor, the column gap or the west strip, a detour that the repair's
+# estimates do not see. Each such buffer whose input still misses the
+# transition limit on the global routes is moved along its row to the
+# corridor, so that its input and output wires share the detour.
+proc move_buffers_to_corridors {limit} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set gap_left  1e30
+    set gap_right -1e30
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box dy] > 4 * [$box dx]} {
+            set gap_left  [expr {min($gap_left, [$box xMin])}]
+            set gap_right [expr {max($gap_right, [$box xMax])}]
+        }
+    }
+    set macro_left 1e30
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set macro_left [expr {min($macro_left, [[$inst getBBox] xMin])}]
+        }
+    }
+    if {$gap_right <= $gap_left || $macro_left >= $gap_left} {
+        return 0
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_count 20000 -digits 4
+    set report [sta::redirect_string_end]
+    set moved 0
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)/A\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+} $line -> inst_name slew]
+            || $slew <= $limit} {
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set master [$inst getMaster]
+        if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_\d+$} [$master getName]]} {
+            continue
+        }
+        set net [[$inst findITerm A] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lassign [$driver getLocation] driver_x driver_y
+        if {abs($y - $driver_y) < 200 * $units} {
+            continue
+        }
+        set width [$master getWidth]
+        if {$x > $gap_right && $driver_x > $gap_right} {
+            set new_x [expr {$gap_right + 2 * $units}]
+        } elseif {$x > $macro_left && $x < $gap_left && $driver_x > $macro_left && $driver_x < $gap_left} {
+            if {$gap_left - $x < $x - $macro_left} {
+                set new_x [expr {$gap_left - $width - 2 * $units}]
+            } else {
+                set new_x [expr {$macro_left - $width - 2 * $units}]
+            }
+        } else {
+            continue
+        }
+        puts "route: buffer $inst_name at [format %.3f $slew] ns moved to a corridor"
+        $inst setLocation $new_x $y
+        incr moved
+    }
+    return $moved
+}
+
 # The repairs above read placement estimates for the nets that they made,
 # so a net that the global route takes around a macro, or a hold buffer
 # that drives a long wire from beside its driver, can still miss the
@@ -111,6 +189,26 @@ if {$route_slew_on_routes} {
     }
     if {$overflow > 0} {
         error "route: global route after the transition repair leaves $overflow gcell edges over capacity, see $congestion"
+    }
+
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set moved [move_buffers_to_corridors 1.0]
+    puts "route: $moved buffers fed across the macro rows moved to a corridor"
+
+    # A moved buffer now drives the channel's length, so its output nets are
+    # repaired in turn.
+    repair_design
+    detailed_placement
+    file delete $congestion
+    global_route -end_incremental -congestion_report_file $congestion
+    if {[file exists $congestion]} {
+        set report [open $congestion]
+        set overflow [regexp -all -line {^violation type:} [read $report]]
+        close $report
+    }
+    if {$overflow > 0} {
+        error "route: global route after the buffer moves leaves $overflow gcell edges over capacity, see $congestion"
     }
 }
 
