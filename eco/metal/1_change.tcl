@@ -312,8 +312,17 @@ set next         [new_net u_regs.rejected_next]
 set access_write_n [pin_net $write_decode A]
 lassign [location [expect_driver $access_write_n nand2_*]] x y
 
+# The STATUS select already drives the reads of five registers, and two
+# more loads took its nor2 past the transition limit. Its new loads take a
+# spare buffer beside its driver.
+lassign [location [driver_of $sel_status]] select_x select_y
+set sel_status_new [new_net u_regs.status_select_buffered]
+set select_buffer [take_spare buf_8 $select_x $select_y u_regs.status_select_buf]
+join_pin $select_buffer A $sel_status
+join_pin $select_buffer X $sel_status_new
+
 set data_gate [take_spare nand2_1 $x $y u_regs.rejected_clear_data_nand]
-join_pin $data_gate A $sel_status
+join_pin $data_gate A $sel_status_new
 join_pin $data_gate B $wdata4
 join_pin $data_gate Y $clear_data_n
 
@@ -413,7 +422,7 @@ set read4_n   [new_net u_regs.status_read4_n]
 set read4_or  [new_net u_regs.status_read4]
 set read4_old [pin_net $read4 C1]
 set read4_gate [take_spare a21oi_1 $x $y u_regs.status_read4_aoi]
-join_pin $read4_gate A1 $sel_status
+join_pin $read4_gate A1 $sel_status_new
 join_pin $read4_gate A2 $rejected
 join_pin $read4_gate B1 $read4_old
 join_pin $read4_gate Y  $read4_n
