@@ -638,29 +638,29 @@ The clock tree and the power of five revisions are compared below.
 Insertion and skew are those of the project's clock-tree check over every
 sink of ``clk``, the SRAM clock pins included, to which the limits apply.
 The sign-off command's figures over the registers alone follow on their own
-lines. The figures come from the release run of release 1.1 at commit
-e69b3af (run 12), which gave those of release 1.0 for the base and the ECO
-and those of run 11 for the grade, and the release run of release 1.2 at
-commit c687cde (run 13) gave them again. The low-power revision's come
-from the release run of release 1.3 at commit 292f763 (run 15), and those
-of ``pac_v2`` from its sign-off run and ``make v2-checks`` at commit
-c085d84 (Run 18: Recovery of Version 2 Before Tape-Out); release 1.4's
-``pac_v2`` read 3.818 and 0.348 ns, 107.0 ps, 148.5 mW and 87.4 mW of
-standard cells (run 16). The spares and the metal change follow in section 9.2. The grade's power is measured
-with ``clk`` at 8 ns.
+lines. The figures of ``pac_v2`` come from run 20 at commit 735223b (Run
+20: Register Port Reset Fix in Every Revision), which is its whole sign-off
+run with ``--record`` from a clean clone and ``make v2-checks`` on the same
+build. The other four columns are those of the layouts of release 1.5, from
+its release run at commit c085d84 (Run 19: Release 1.5), which gave every
+figure of the earlier release runs again. The base's layout of run 20
+misses sign-off's transition limit of 1.5 ns at one pin (1.521 ns), so
+neither it nor the ECO built on it is signed off in run 20. The spares and
+the metal change follow in section 9.2. The grade's power is measured with
+``clk`` at 8 ns.
 
 ==============================================  =========  =========  =========  =========  =========  =========
 Figure                                          Limit      Base       ECO        Grade      pac_lp     pac_v2
 ==============================================  =========  =========  =========  =========  =========  =========
-Clock insertion, every sink, ss                 4.5 ns     3.910 ns   4.063 ns   3.807 ns   3.904 ns   3.854 ns
-Clock skew, every sink, ss                      0.6 ns     0.435 ns   0.447 ns   0.342 ns   0.391 ns   0.493 ns
-Clock insertion, registers, ss (sign-off)                  3.881 ns   3.877 ns   3.693 ns   3.722 ns   3.653 ns
-Clock skew, registers, ss (sign-off)                       0.378 ns   0.382 ns   0.395 ns   0.373 ns   0.557 ns
-Clock pin slew, tt (sign-off)                   150 ps     97.5 ps    97.5 ps    100.3 ps   98.6 ps    129.3 ps
-Power, full load, tt (sign-off)                            177.0 mW   177.0 mW   223.4 mW   148.2 mW   146.3 mW
-Standard-cell power, busy, tt                              120.9 mW   119.5 mW   152.8 mW   91.8 mW    89.5 mW
-Standard-cell power, idle, tt                              3.51 mW    3.49 mW    4.09 mW    2.34 mW    2.54 mW
-Idle over busy standard-cell power              15%        2.9%       2.9%       2.7%       2.6%       2.8%
+Clock insertion, every sink, ss                 4.5 ns     3.910 ns   4.063 ns   3.807 ns   3.904 ns   3.742 ns
+Clock skew, every sink, ss                      0.6 ns     0.435 ns   0.447 ns   0.342 ns   0.391 ns   0.411 ns
+Clock insertion, registers, ss (sign-off)                  3.881 ns   3.877 ns   3.693 ns   3.722 ns   3.573 ns
+Clock skew, registers, ss (sign-off)                       0.378 ns   0.382 ns   0.395 ns   0.373 ns   0.405 ns
+Clock pin slew, tt (sign-off)                   150 ps     97.5 ps    97.5 ps    100.3 ps   98.6 ps    127.8 ps
+Power, full load, tt (sign-off)                            177.0 mW   177.0 mW   223.4 mW   148.2 mW   145.7 mW
+Standard-cell power, busy, tt                              120.9 mW   119.5 mW   152.8 mW   91.8 mW    89.0 mW
+Standard-cell power, idle, tt                              3.51 mW    3.49 mW    4.09 mW    2.34 mW    2.30 mW
+Idle over busy standard-cell power              15%        2.9%       2.9%       2.7%       2.6%       2.6%
 ==============================================  =========  =========  =========  =========  =========  =========
 
 The base's clock-tree check reads the layout's own extraction at every
@@ -677,20 +677,25 @@ the feed points at the west and east end of every met5 strap
 (``signoff/pac.sources.toml`` and ``signoff/pac_125.sources.toml``). Power
 and drop rest on the SRAM's typical-only view and are estimates.
 
-Mutants 10 and 106 survive the sign-off draw and are caught by the clock
-gate and busy rules of ``make gate-rules``, which the mutant check does not
-run. The ECO's transition figures are those of its own survey: 0.949 ns on
-data pins and 0.251 ns on clock pins. The base showed 650 transition misses
-and no hold or clock miss under the next stepping's limits (run 08), and the
-ECO added 117 buffers for them and 9 cells of antenna repair.
+Mutants 11 (``u_ctrl.capture_wake`` stuck at 0) and 106 survive the base's
+sign-off draw in run 20. They are caught by the clock gate and busy rules of
+``make gate-rules`` (Run 04: Mutant Check), which the mutant check does not
+run. The transition figures of release 1.5's ECO are those of its own
+survey: 0.949 ns on data pins and 0.251 ns on clock pins. Its base showed
+650 transition misses and no hold or clock miss under the next stepping's
+limits (run 08), and the ECO added 117 buffers for them and 9 cells of
+antenna repair.
 
 9.2 Spare cells and the metal change
 ------------------------------------
 
-The spares and the metal change were measured in the release run of
-release 1.2 at commit c687cde by the project's checks. The spares keep the
-ECO's clock tree, and the metal change adds one sink to it. The figures
-are given below.
+The spares and the metal change are built on the base's layout, and run 20
+signs off neither of them, because its base misses sign-off's transition
+limit (section 9.1). The figures below are those of the layouts of release
+1.5. They were measured by the project's checks in the release run of
+release 1.2 at commit c687cde, and the release run of release 1.5 at commit
+c085d84 (Run 19: Release 1.5) gave them again. The spares keep the ECO's
+clock tree, and the metal change adds one sink to it.
 
 =============================================  ============================  ============================
 Figure                                         Spares                        Metal change
@@ -751,22 +756,29 @@ Version 2's whole sign-off with ``--record``           0c22080  10              
 Version 2's whole sign-off with ``--record``           c085d84  10                            21 min, beside its checks
 ``make release``, release 1.5                          c085d84  10             204 min        16 to 21 min each, seven
 ``.ci/run``                                            9469371  8              27 min         96 steps, beside a release run
+Version 2's whole sign-off with ``--record``, run 20   735223b  10                            27 min, beside the project's
+                                                                                              checks, CI and a layout run
 =====================================================  =======  =============  =============  ==============================
 
-9.4 Targets of release 1.5
---------------------------
+9.4 Targets of each revision
+----------------------------
 
 The targets of each revision and the figures measured against them are
-listed in this section. The first six revisions build byte-identical in
-release 1.5, and their figures come from the release run of release 1.4 at
-commit 855fdba (Run 17: Release 1.4) unless the Run column names another
-run. That run gave every figure of the first six revisions that the
-release run of release 1.3 gave, but the simulators' run time. The figures
-of ``pac_v2`` come from the release run of release 1.5 at commit c085d84
-(Run 19: Release 1.5). Figures that rest on the SRAM's
-typical-only view (power, drop, timing of paths at the SRAMs) are
-estimates. The verdicts of the seven sign-off runs are given in sections
-10.2 and 10.3.
+listed in this section. Rows marked run 20 come from run 20 at commit
+735223b (Run 20: Register Port Reset Fix in Every Revision), which is the
+revision's whole sign-off run with ``--record`` from a clean clone and the
+project's checks on the same build. The other rows give the layouts of
+release 1.5. The first six revisions build byte-identical in release 1.5,
+and those rows come from the release run of release 1.4 at commit 855fdba
+(Run 17: Release 1.4) unless the Run column names another run. That run
+gave every figure of the release run of release 1.3 again, but the
+simulators' run time, and the release run of release 1.5 gave them once
+more. The base's layout of run 20 misses sign-off's transition limit at one
+pin, so the base, the ECO, the spares and the metal change keep the
+figures of release 1.5. Figures that rest on the SRAM's typical-only view
+(power, drop, timing of paths at the SRAMs) are estimates. The verdicts of
+the release runs are given in sections 10.2 and 10.3, and those of run 20
+in its record.
 
 The base is the current stepping's revision, signed off by
 ``signoff/pac.toml`` with 30 checks. Its targets and figures are listed
@@ -928,31 +940,31 @@ below.
 ================================================  ==============================================  ======================================  =======================================
 Target                                            Limit                                           Measured                                Run
 ================================================  ==============================================  ======================================  =======================================
-Standard-cell power, whole workload, tt           <= 86.0 mW                                      85.260 mW (estimate)                    release 1.5
-Standard-cell area (``cell_area_um2``)            <= 786,000 um2                                  784,296 um2                             release 1.5
-Setup slack, both modes, all corners              >= 0                                            +0.307 ns (ss_100C_1v60)                release 1.5
-Hold slack with 0.06 ns uncertainty               >= 0                                            +0.061 ns (ff_n40C_1v95)                release 1.5
+Standard-cell power, whole workload, tt           <= 86.0 mW                                      84.688 mW (estimate)                    run 20
+Standard-cell area (``cell_area_um2``)            <= 786,000 um2                                  782,922 um2                             run 20
+Setup slack, both modes, all corners              >= 0                                            +0.310 ns (ss_100C_1v60)                run 20
+Hold slack with 0.06 ns uncertainty               >= 0                                            +0.087 ns (ff_n40C_1v95)                run 20
 Maximum transition, worst cell pin, data / clock  1.0 ns                                          0.859 / 0.298 ns, both at ss_100C_1v60  release 1.5, ``make transition-survey``
-Clock insertion and skew, every sink of clk, ss   <= 4.5 ns, <= 0.6 ns                            3.854 ns, 0.493 ns                      release 1.5, clock-tree check
-Register clock pin slew, tt (sign-off)            <= 150 ps                                       129.3 ps                                release 1.5
-Line interval and latency beyond 12,100/L         <= 1,475, <= 375 cycles                         1,056 and 285                           release 1.5
-Hold-buffer area                                  < 2%                                            0.269%                                  release 1.5
-Static drop per rail (estimate)                   <= 3%                                           0.24% (4.35 mV)                         release 1.5
-Power, full load, tt (estimate)                                                                   146.29 mW                               release 1.5
-Idle over busy standard-cell power                <= 15%                                          2.8%                                    release 1.5, idle-power check
-Utilization, routed (plan's definition)           55% +/- 1                                       54.3%                                   release 1.5, floorplan check
-Region density                                    <= 65%                                          61.7% at most                           release 1.5, floorplan check
-Die area                                          4.55 to 4.64 mm2                                4.627 mm2 (1,759.04 x 2,630.24 um)      release 1.5
-Die height over width                             1.48 to 1.52                                    1.495                                   release 1.5
-Pin edges and order                               the base's                                      the base's                              release 1.5
-Spare cells                                       groups of the spares' grid rule                 38 groups, 532 cells, 5,134.9 um2       release 1.5, spares check
-Tied SRAM inputs                                  no buffer or inverter                           118 inputs on 10 tie cells              release 1.5, SRAM tie check
-Router DRC, antennas, DRC deck, LVS               clean                                           clean                                   release 1.5
-Mutants, all modules / control                    85%, 70%                                        28 of 30, 18 of 20                      release 1.5
-Equivalence to the patched RTL                    proved                                          synthesized and final                   release 1.5
-Stack against both parents                        proved, lockstep                                six modules proved, 19 lockstep runs    release 1.5, ``make v2-patch-checks``
-Scan shift, four-state simulation                 pass                                            14 chains, 13,346 flops; pass           release 1.5
-Cells, synthesized / as placed                    ceiling 140,000                                 56,502 / 69,211                         release 1.5
+Clock insertion and skew, every sink of clk, ss   <= 4.5 ns, <= 0.6 ns                            3.742 ns, 0.411 ns                      run 20, clock-tree check
+Register clock pin slew, tt (sign-off)            <= 150 ps                                       127.8 ps                                run 20
+Line interval and latency beyond 12,100/L         <= 1,475, <= 375 cycles                         1,056 and 285                           run 20
+Hold-buffer area                                  < 2%                                            0.158%                                  run 20
+Static drop per rail (estimate)                   <= 3%                                           0.24% (4.40 mV)                         run 20
+Power, full load, tt (estimate)                                                                   145.72 mW                               run 20
+Idle over busy standard-cell power                <= 15%                                          2.6%                                    run 20, idle-power check
+Utilization, routed (plan's definition)           55% +/- 1                                       54.2%                                   run 20, floorplan check
+Region density                                    <= 65%                                          61.0% at most                           run 20, floorplan check
+Die area                                          4.55 to 4.64 mm2                                4.627 mm2 (1,759.04 x 2,630.24 um)      run 20
+Die height over width                             1.48 to 1.52                                    1.495                                   run 20
+Pin edges and order                               the base's                                      the base's                              run 20
+Spare cells                                       groups of the spares' grid rule                 38 groups, 532 cells, 5,134.9 um2       run 20, spares check
+Tied SRAM inputs                                  no buffer or inverter                           118 inputs on 10 tie cells              run 20, SRAM tie check
+Router DRC, antennas, DRC deck, LVS               clean                                           clean                                   run 20
+Mutants, all modules / control                    85%, 70%                                        28 of 30, 18 of 20                      run 20
+Equivalence to the patched RTL                    proved                                          synthesized and final                   run 20
+Stack against both parents                        proved, lockstep                                six modules proved, 19 lockstep runs    run 20, ``make v2-checks``
+Scan shift, four-state simulation                 pass                                            14 chains, 13,346 flops; pass           run 20
+Cells, synthesized / as placed                    ceiling 140,000                                 56,471 / 68,613                         run 20
 ================================================  ==============================================  ======================================  =======================================
 
 9.5 Worst transitions
@@ -962,9 +974,11 @@ The worst transitions of section 9.4 are those of the cells' pins, read by
 ``make transition-survey`` with sign-off's extraction rules. The SRAM
 address and mask pins are not cells' pins and are reported apart. The
 SRAM's typical-only view limits them to 0.04 ns, and sign-off holds them to
-the constraints' limit instead (section 5). Sign-off's electrical check
-reports up to 0.816 ns on them in every revision but the grade, where they
-see 0.484 ns.
+the constraints' limit instead (section 5). In run 20 sign-off's electrical
+check reads at most 0.168 ns on them in ``pac_v2``, at ss_100C_1v60. In the
+release run of release 1.2 at commit c687cde it read up to 0.816 ns on them
+in the base, the ECO, the spares and the metal change, and 0.484 ns in the
+grade.
 
 10. Releases
 ============
@@ -1314,9 +1328,13 @@ function: STATUS bit 4 REJECTED and ID version 0x02 (Hearst-PAC Interface
 Specification, section 3.3). Its outline, cells, wires and spare cells are
 its own. It was recovered before its tape-out for power and area, with
 the same function, netlist and die (Hearst-PAC Design Plan, section 11).
-The figures below come from its sign-off run at commit c085d84 and its
-``make v2-checks`` (Run 18: Recovery of Version 2 Before Tape-Out).
-Release 1.4's ``pac_v2`` stays buildable from commit 855fdba.
+The revision's figures below come from run 20 at commit 735223b (Run 20:
+Register Port Reset Fix in Every Revision), which is its whole sign-off run
+with ``--record`` from a clean clone and ``make v2-checks`` on the same
+build. Its clock gates are counted in that build's synthesized netlist and
+in ``build/pac_v2/reports/direct_drive.tsv``. The ``pac_lp`` column gives
+the low-power revision of release 1.5 (section 13). Release 1.4's
+``pac_v2`` stays buildable from commit 855fdba.
 
 ===============================  ==========================  ============================================
 Item                             pac_lp                      pac_v2
@@ -1325,8 +1343,8 @@ Function                         the base's, ID 0x5AC1_0105  STATUS.REJECTED, ID
 Die                              1,762.26 x 2,635.68 um      1,759.04 x 2,630.24 um (4.627 mm2)
 Pin edges and order              the base's                  the base's; west pins 19.04 um lower
 Flops                            13,345                      13,346, and 76 spare flops in no chain
-Clock gates                      12 instantiated,            12 instantiated, 259 inferred, 40 of them
-                                 259 inferred                driving their flops directly
+Clock gates                      12 instantiated,            12 instantiated, 258 inferred, 10 of them
+                                 259 inferred                driving their 81 flops directly
 Spare cells                      none                        38 groups, 532 cells, 5,134.9 um2
 Scan chains                      ordered by location         ordered by clock gate, then by location
 ===============================  ==========================  ============================================
@@ -1348,36 +1366,42 @@ flops' clocks are tied, and they are in no scan chain. Every spare is named
 -----------------------
 
 The outside delays are the base's, and the port budgets count from the mean
-clock arrival at the block's registers: 3.653 ns at ss_100C_1v60, 2.017 ns
-at tt_025C_1v80 and 1.350 ns at ff_n40C_1v95 for ``clk``. The project's clock-tree check over every sink of ``clk`` measures
-3.854 ns of insertion and 0.493 ns of skew at ss_100C_1v60, and sign-off
-reads at most 129.3 ps at the register clock pins at tt_025C_1v80. The
-tree is built to 0.26 ns at ss_100C_1v60 with leaves of at most 30 sinks
-within 80 um. The core reset reaches its 576 reset pins through a buffer
-tree of 142 cells, and arrives between 6.944 and 9.764 ns at
-ss_100C_1v60, with at least +3.990 ns of recovery and +0.905 ns of removal
-slack (``make v2-reset-timing``).
+clock arrival at the block's registers. In run 20 sign-off reads that
+arrival for ``clk`` at 3.573 ns at ss_100C_1v60, 1.990 ns at tt_025C_1v80
+and 1.338 ns at ff_n40C_1v95. The project's clock-tree check over every
+sink of ``clk`` measures 3.742 ns of insertion and 0.411 ns of skew at
+ss_100C_1v60, and sign-off reads at most 127.8 ps at the register clock
+pins at tt_025C_1v80. The tree is built to 0.26 ns at ss_100C_1v60 with
+leaves of at most 30 sinks within 80 um. ``make v2-reset-timing`` was not
+run on the layout of run 20. In the layout of release 1.5 the core reset
+reaches its 576 reset pins through a buffer tree of 142 cells, and arrives
+between 6.944 and 9.764 ns at ss_100C_1v60, with at least +3.990 ns of
+recovery and +0.905 ns of removal slack (Run 18: Recovery of Version 2
+Before Tape-Out).
 
 14.3 Power
 ----------
 
 The revision's power was read by sign-off at tt_025C_1v80 in ``func`` over
-the workload run from 0 to ``idle_end_ns``. The SRAM figures rest on the
-SRAM's typical-only view and are estimates.
+the workload run from 0 to ``idle_end_ns``, in run 20 for ``pac_v2`` and
+in the release run of release 1.5 for ``pac_lp``. The idle figure is that
+of the idle-power check. The SRAM figures rest on the SRAM's typical-only
+view and are estimates.
 
 ============================================  ==========  ==========
 Figure                                        pac_lp      pac_v2
 ============================================  ==========  ==========
-Block                                         148.2 mW    146.3 mW
-Standard cells (goal at most 86.0 mW)         87.2 mW     85.3 mW
+Block                                         148.2 mW    145.7 mW
+Standard cells (goal at most 86.0 mW)         87.2 mW     84.7 mW
 SRAMs (estimate)                              61.0 mW     61.0 mW
-Standard cells, idle with the clock running   2.341 mW    2.541 mW
+Standard cells, idle with the clock running   2.341 mW    2.301 mW
 ============================================  ==========  ==========
 
 The chip joins the supply at both ends of every met5 strap.
 ``signoff/pac_v2.sources.toml``, written from the revision's routed
-layout, lists 96 feed points on ``VDD`` and 96 on ``VSS``. The static drop
-at the strap ends is 0.24% on ``VDD`` and 0.24% on ``VSS``.
+layout, lists 96 feed points on ``VDD`` and 96 on ``VSS``, and the routed
+layout of run 20 matches it. The static drop at the strap ends is 0.24% on
+``VDD`` and 0.24% on ``VSS`` in run 20.
 
 14.4 Views
 ----------
