@@ -643,11 +643,14 @@ lines. The figures of ``pac_v2`` come from run 20 at commit 735223b (Run
 run with ``--record`` from a clean clone and ``make v2-checks`` on the same
 build. The other four columns are those of the layouts of release 1.5, from
 its release run at commit c085d84 (Run 19: Release 1.5), which gave every
-figure of the earlier release runs again. The base's layout of run 20
-misses sign-off's transition limit of 1.5 ns at one pin (1.521 ns), so
-neither it nor the ECO built on it is signed off in run 20. The spares and
-the metal change follow in section 9.2. The grade's power is measured with
-``clk`` at 8 ns.
+figure of the earlier release runs again. In run 20 only ``pac_v2`` passes
+sign-off. The base's layout misses the transition limit of 1.5 ns at one
+pin (1.521 ns), so neither it nor the ECO built on it is signed off. The
+grade misses the limit of 1.0 ns at six pins, the worst an SRAM address
+pin at 1.173 ns, and the low-power revision misses it at seven pins
+(1.108 ns) and breaks the antenna rule on one SRAM clock net. The spares
+and the metal change follow in section 9.2. The grade's power is measured
+with ``clk`` at 8 ns.
 
 ==============================================  =========  =========  =========  =========  =========  =========
 Figure                                          Limit      Base       ECO        Grade      pac_lp     pac_v2
@@ -726,9 +729,11 @@ themselves add about 0.01 mW to the full-load power.
 
 The whole sign-off runs of ``make signoff`` and ``make release`` run one
 after the other, each with ``SIGNOFF_CORES`` jobs, 10 by default. DRC is the
-slowest check and the last to end, 18 to 22 minutes into each run with 10
-jobs. The times below
-were measured from clean checkouts on one machine with 15 cores.
+slowest check and the last to end, 18 to 22 minutes into each run of the
+release runs with 10 jobs. In run 20 it ended 27 to 30 minutes into each
+run, while the project's checks, CI and layout runs shared the machine. The
+times below were measured from clean checkouts on one machine with 15
+cores.
 
 =====================================================  =======  =============  =============  ==============================
 Run                                                    Commit   Jobs           Whole command  Each whole sign-off run
@@ -756,29 +761,29 @@ Version 2's whole sign-off with ``--record``           0c22080  10              
 Version 2's whole sign-off with ``--record``           c085d84  10                            21 min, beside its checks
 ``make release``, release 1.5                          c085d84  10             204 min        16 to 21 min each, seven
 ``.ci/run``                                            9469371  8              27 min         96 steps, beside a release run
-Version 2's whole sign-off with ``--record``, run 20   735223b  10                            27 min, beside the project's
-                                                                                              checks, CI and a layout run
+Whole sign-off runs with ``--record``, run 20          735223b  10             87 min         27 min ``pac_v2``, 29 min
+                                                                                              ``pac_lp``, 31 min grade
+Project checks of the seven revisions, run 20          735223b  10             95 min         beside the sign-off runs
 =====================================================  =======  =============  =============  ==============================
 
 9.4 Targets of each revision
 ----------------------------
 
 The targets of each revision and the figures measured against them are
-listed in this section. Rows marked run 20 come from run 20 at commit
-735223b (Run 20: Register Port Reset Fix in Every Revision), which is the
-revision's whole sign-off run with ``--record`` from a clean clone and the
-project's checks on the same build. The other rows give the layouts of
-release 1.5. The first six revisions build byte-identical in release 1.5,
-and those rows come from the release run of release 1.4 at commit 855fdba
-(Run 17: Release 1.4) unless the Run column names another run. That run
-gave every figure of the release run of release 1.3 again, but the
-simulators' run time, and the release run of release 1.5 gave them once
-more. The base's layout of run 20 misses sign-off's transition limit at one
-pin, so the base, the ECO, the spares and the metal change keep the
-figures of release 1.5. Figures that rest on the SRAM's typical-only view
-(power, drop, timing of paths at the SRAMs) are estimates. The verdicts of
-the release runs are given in sections 10.2 and 10.3, and those of run 20
-in its record.
+listed in this section. Rows with run 20 in the Run column come from run 20
+at commit 735223b (Run 20: Register Port Reset Fix in Every Revision),
+which is the revision's whole sign-off run with ``--record`` from a clean
+clone and the project's checks on the same build. The other rows give the
+layouts of release 1.5. The first six revisions build byte-identical in
+release 1.5, and those rows come from the release run of release 1.4 at
+commit 855fdba (Run 17: Release 1.4) unless the Run column names another
+run. That run gave every figure of the release run of release 1.3 again,
+but the simulators' run time, and the release run of release 1.5 gave them
+once more. In run 20 only ``pac_v2`` passes sign-off (section 9.1), so the
+six other revisions are given with the figures of release 1.5. Figures that
+rest on the SRAM's typical-only view (power, drop, timing of paths at the
+SRAMs) are estimates. The verdicts of the release runs are given in
+sections 10.2 and 10.3, and those of run 20 in its record, section 3.
 
 The base is the current stepping's revision, signed off by
 ``signoff/pac.toml`` with 30 checks. Its targets and figures are listed
@@ -944,7 +949,7 @@ Standard-cell power, whole workload, tt           <= 86.0 mW                    
 Standard-cell area (``cell_area_um2``)            <= 786,000 um2                                  782,922 um2                             run 20
 Setup slack, both modes, all corners              >= 0                                            +0.310 ns (ss_100C_1v60)                run 20
 Hold slack with 0.06 ns uncertainty               >= 0                                            +0.087 ns (ff_n40C_1v95)                run 20
-Maximum transition, worst cell pin, data / clock  1.0 ns                                          0.859 / 0.298 ns, both at ss_100C_1v60  release 1.5, ``make transition-survey``
+Maximum transition, worst cell pin, data / clock  1.0 ns                                          0.800 / 0.295 ns, both at ss_100C_1v60  run 20, ``make transition-survey``
 Clock insertion and skew, every sink of clk, ss   <= 4.5 ns, <= 0.6 ns                            3.742 ns, 0.411 ns                      run 20, clock-tree check
 Register clock pin slew, tt (sign-off)            <= 150 ps                                       127.8 ps                                run 20
 Line interval and latency beyond 12,100/L         <= 1,475, <= 375 cycles                         1,056 and 285                           run 20
@@ -975,10 +980,11 @@ The worst transitions of section 9.4 are those of the cells' pins, read by
 address and mask pins are not cells' pins and are reported apart. The
 SRAM's typical-only view limits them to 0.04 ns, and sign-off holds them to
 the constraints' limit instead (section 5). In run 20 sign-off's electrical
-check reads at most 0.168 ns on them in ``pac_v2``, at ss_100C_1v60. In the
-release run of release 1.2 at commit c687cde it read up to 0.816 ns on them
-in the base, the ECO, the spares and the metal change, and 0.484 ns in the
-grade.
+check reads at most 0.168 ns on them in ``pac_v2``, at ss_100C_1v60, and
+``make transition-survey`` reads 0.800 ns on data pins and 0.295 ns on
+clock pins. In the release run of release 1.2 at commit c687cde the
+electrical check read up to 0.816 ns on the SRAM pins in the base, the
+ECO, the spares and the metal change, and 0.484 ns in the grade.
 
 10. Releases
 ============
@@ -1230,10 +1236,15 @@ The low-power revision ``pac_lp`` has the base's function, cycle timing at
 every port, ports, pin edges and pin order, clocks, port delays, scan
 chains and resets, so sections 1 to 3 and 5 hold for it. It carries the
 next stepping's guard band, and its outline, cells and wires are its own.
-The figures below come from the release run of release 1.3 at commit
-292f763 and its ``make lp-checks`` (Run 15: Release 1.3), which gave
-the figures of the revision's first sign-off at commit 7616d20 again
-(Run 14: Closure of the Low-Power Revision).
+The figures below are those of the revision's layout of release 1.5. They
+come from the release run of release 1.3 at commit 292f763 and its ``make
+lp-checks`` (Run 15: Release 1.3), which gave the figures of the
+revision's first sign-off at commit 7616d20 again (Run 14: Closure of the
+Low-Power Revision), and the release runs of releases 1.4 and 1.5 gave them
+once more. The revision's layout of run 20 at commit 735223b (Run 20:
+Register Port Reset Fix in Every Revision) is not signed off, because it
+breaks the antenna rule on one SRAM clock net and misses the transition
+limit of 1.0 ns at seven pins.
 
 ===============================  =========================  ============================================
 Item                             Base                       pac_lp
