@@ -644,13 +644,14 @@ run with ``--record`` from a clean clone and ``make v2-checks`` on the same
 build. The other four columns are those of the layouts of release 1.5, from
 its release run at commit c085d84 (Run 19: Release 1.5), which gave every
 figure of the earlier release runs again. In run 20 only ``pac_v2`` passes
-sign-off. The base's layout misses the transition limit of 1.5 ns at one
-pin (1.521 ns), so neither it nor the ECO built on it is signed off. The
-grade misses the limit of 1.0 ns at six pins, the worst an SRAM address
-pin at 1.173 ns, and the low-power revision misses it at seven pins
-(1.108 ns) and breaks the antenna rule on one SRAM clock net. The spares
-and the metal change follow in section 9.2. The grade's power is measured
-with ``clk`` at 8 ns.
+sign-off. The base's layout, built at commit 0d45796, where the route stage
+moves a buffer that misses its transition limit to the nearest corridor,
+fails the DRC deck at two mcon shapes (rule ct.1_b), so neither it nor the
+ECO built on it is signed off. The grade misses the transition limit of
+1.0 ns at six pins, the worst an SRAM address pin at 1.173 ns, and the
+low-power revision misses it at seven pins (1.108 ns) and breaks the
+antenna rule on one SRAM clock net. The spares and the metal change follow
+in section 9.2. The grade's power is measured with ``clk`` at 8 ns.
 
 ==============================================  =========  =========  =========  =========  =========  =========
 Figure                                          Limit      Base       ECO        Grade      pac_lp     pac_v2
@@ -693,12 +694,12 @@ antenna repair.
 ------------------------------------
 
 The spares and the metal change are built on the base's layout, and run 20
-signs off neither of them, because its base misses sign-off's transition
-limit (section 9.1). The figures below are those of the layouts of release
-1.5. They were measured by the project's checks in the release run of
-release 1.2 at commit c687cde, and the release run of release 1.5 at commit
-c085d84 (Run 19: Release 1.5) gave them again. The spares keep the ECO's
-clock tree, and the metal change adds one sink to it.
+signs off neither of them, because its base fails sign-off (section 9.1).
+The figures below are those of the layouts of release 1.5. They were
+measured by the project's checks in the release run of release 1.2 at
+commit c687cde, and the release run of release 1.5 at commit c085d84 (Run
+19: Release 1.5) gave them again. The spares keep the ECO's clock tree, and
+the metal change adds one sink to it.
 
 =============================================  ============================  ============================
 Figure                                         Spares                        Metal change
@@ -763,6 +764,7 @@ Version 2's whole sign-off with ``--record``           c085d84  10              
 ``.ci/run``                                            9469371  8              27 min         96 steps, beside a release run
 Whole sign-off runs with ``--record``, run 20          735223b  10             87 min         27 min ``pac_v2``, 29 min
                                                                                               ``pac_lp``, 31 min grade
+Base's whole sign-off with ``--record``, run 20        0d45796  10                            29 min
 Project checks of the seven revisions, run 20          735223b  10             95 min         beside the sign-off runs
 =====================================================  =======  =============  =============  ==============================
 
