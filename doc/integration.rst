@@ -733,8 +733,8 @@ after the other, each with ``SIGNOFF_CORES`` jobs, 10 by default. DRC is the
 slowest check and the last to end, 18 to 22 minutes into each run of the
 release runs with 10 jobs. In run 20 it ended 27 to 30 minutes into each
 run, while the project's checks, CI and layout runs shared the machine. The
-times below were measured from clean checkouts on one machine with 15
-cores.
+times below were measured from clean checkouts on one machine with
+15 cores.
 
 =====================================================  =======  =============  =============  ==============================
 Run                                                    Commit   Jobs           Whole command  Each whole sign-off run
