@@ -37,11 +37,14 @@ LP_POST_FLOORPLAN := grade/post_floorplan.tcl
 LP_PIN_TABLE     := grade/base_pins.tsv
 LP_PRE_PLACE     := grade/pre_global_place.tcl
 LP_POST_CTS      := grade/post_cts.tcl
+LP_POST_PLACE    := lp/post_place.tcl
 LP_HOOKS         := POST_FLOORPLAN_TCL=$(LP_POST_FLOORPLAN) \
-                    PRE_GLOBAL_PLACE_TCL=$(LP_PRE_PLACE) POST_CTS_TCL=$(LP_POST_CTS)
+                    PRE_GLOBAL_PLACE_TCL=$(LP_PRE_PLACE) POST_CTS_TCL=$(LP_POST_CTS) \
+                    POST_DETAIL_PLACE_TCL=$(LP_POST_PLACE)
 
 $(LP_BUILD)/1_floorplan.odb: $(LP_POST_FLOORPLAN) $(LP_PIN_TABLE)
 $(LP_BUILD)/4_global_place.odb: $(LP_PRE_PLACE)
+$(LP_BUILD)/5_place.odb: $(LP_POST_PLACE) v2/sram_ties.tcl
 $(LP_BUILD)/6_cts.odb: $(LP_POST_CTS)
 
 LP_VARIABLES      = BUILD=$(LP_BUILD) \
