@@ -12,9 +12,9 @@ hold at placement is read at the slow corner with ideal clocks. Area is the
 standard-cell area of the placed design by the plan's definition of
 utilization.
 
-====  =========  =================  =========  ========  =========  ===========  =====  ============  ==================
+====  =========  =================  =========  ========  =========  ===========  =====  ============  =======================
 Run   Commit     Stage reached      WNS (ns)   TNS (ns)  Hold (ns)  Overflow     DRC    Area (mm2)    Record
-====  =========  =================  =========  ========  =========  ===========  =====  ============  ==================
+====  =========  =================  =========  ========  =========  ===========  =====  ============  =======================
 01    712d87a    synthesis          -3.59 [1]  -993 [1]  n/a        n/a          n/a    0.64 [2]      r01_lane_count
 02    b63c121    synthesis          -1.22 [1]  -23 [1]   n/a        n/a          n/a    0.68 [2]      r02_synthesis_paths
 03a   712d87a    placement          +0.96      0         n/a        2,845 [3]    n/a    0.79          r03_first_placement
@@ -36,7 +36,8 @@ Run   Commit     Stage reached      WNS (ns)   TNS (ns)  Hold (ns)  Overflow    
 17    855fdba    release 1.4 [12]   +0.25      0         +0.05      0 [6]        0      0.79 [12]     r17_release_1_4
 18    c085d84    v2 recovery [13]   +0.31      0         +0.06      0 [6]        0      0.78          r18_version_2_recovery
 19    c085d84    release 1.5 [14]   +0.25      0         +0.05      0 [6]        0      0.78 [14]     r19_release_1_5
-====  =========  =================  =========  ========  =========  ===========  =====  ============  ==================
+20    0d45796    all seven [15]     +0.31      0         +0.09      0 [6]        fails  0.78 [15]     r20_register_port_reset
+====  =========  =================  =========  ========  =========  ===========  =====  ============  =======================
 
 Notes:
 
@@ -93,3 +94,9 @@ Notes:
     it, and the recovered version 2, identical to its layout of run 18.
     Slack is the worst of the seven (grade's setup, ECO's hold), and area
     that of version 2.
+15. The register port's reset fix laid out in all seven revisions, each
+    signed off in a whole run with ``--record`` (the base at 0d45796, the
+    grade and version 2 at 735223b, the low-power revision at bae51b7),
+    except the ECO, the spares and the metal change. Slack and area are
+    version 2's. Version 2 and the low-power revision pass, the base fails
+    DRC and the grade fails its transition limit.

@@ -84,22 +84,22 @@ pac_lp,bench_idle_start_ns,153040
 pac_lp,bench_lanes,5
 pac_lp,bench_latency_cycles,2705
 pac_lp,bench_line_interval_cycles,3476
-pac_lp,cell_area_um2,792608
-pac_lp,cell_power_mw,87.2024
+pac_lp,cell_area_um2,798344
+pac_lp,cell_power_mw,88.6013
 pac_lp,core_area_um2,4.5535e+06
 pac_lp,die_area_um2,4.64475e+06
-pac_lp,excepted_endpoints,1758
+pac_lp,excepted_endpoints,1770
 pac_lp,exceptions,14
-pac_lp,hold_slack_ns,0.091873
+pac_lp,hold_slack_ns,0.064069
 pac_lp,latency_over_correlation_cycles,285
 pac_lp,line_interval_over_correlation_cycles,1056
 pac_lp,max_delays_ns,50
 pac_lp,period_ns,10
-pac_lp,power_mw,148.231
-pac_lp,setup_slack_ns,0.494792
-pac_lp,synth_cells,56529
+pac_lp,power_mw,149.619
+pac_lp,setup_slack_ns,0.584687
+pac_lp,synth_cells,56508
 pac_lp,timed_endpoints,55227
-pac_lp,wire_length_um,3.492e+06
+pac_lp,wire_length_um,3.66561e+06
 pac_metal_eco,bench_idle_end_ns,156040
 pac_metal_eco,bench_idle_start_ns,153040
 pac_metal_eco,bench_lanes,5
@@ -125,20 +125,20 @@ pac_v2,bench_idle_start_ns,153040
 pac_v2,bench_lanes,5
 pac_v2,bench_latency_cycles,2705
 pac_v2,bench_line_interval_cycles,3476
-pac_v2,cell_area_um2,784296
-pac_v2,cell_power_mw,85.2602
+pac_v2,cell_area_um2,782922
+pac_v2,cell_power_mw,84.6879
 pac_v2,core_area_um2,4.53563e+06
 pac_v2,die_area_um2,4.6267e+06
 pac_v2,die_aspect_ratio,1.49527
-pac_v2,excepted_endpoints,1766
+pac_v2,excepted_endpoints,1770
 pac_v2,exceptions,14
-pac_v2,hold_slack_ns,0.060853
+pac_v2,hold_slack_ns,0.087052
 pac_v2,latency_over_correlation_cycles,285
 pac_v2,line_interval_over_correlation_cycles,1056
 pac_v2,max_delays_ns,50
 pac_v2,period_ns,10
-pac_v2,power_mw,146.285
-pac_v2,setup_slack_ns,0.307424
-pac_v2,synth_cells,56502
-pac_v2,timed_endpoints,55228
-pac_v2,wire_length_um,3.58079e+06
+pac_v2,power_mw,145.716
+pac_v2,setup_slack_ns,0.310291
+pac_v2,synth_cells,56471
+pac_v2,timed_endpoints,55234
+pac_v2,wire_length_um,3.60692e+06
