@@ -469,6 +469,11 @@ the file names of section 6.6 (section 14.4). Release 1.4's set of
 -----------------------
 
 Each stepping of the chip is taped out from the database of one revision.
+The current commit builds every revision with the register port's reset
+fix (Hearst-PAC Design Review, case 32), as recorded in Run 20: Register
+Port Reset Fix in Every Revision. Of those layouts only ``pac_v2`` and
+``pac_lp`` pass sign-off, so the signed-off databases of the other five
+are still those of release 1.5 (commit c085d84), which predate the fix.
 The current stepping is taped out from ``pac``. The next stepping is taped
 out from ``pac_eco_spares``, and ``pac_metal_eco`` is its metal-only change,
 made in mcon, met1 to met4 and their vias on the same base layers. The next
@@ -643,14 +648,15 @@ lines. The figures of ``pac_v2`` come from run 20 at commit 735223b (Run
 run with ``--record`` from a clean clone and ``make v2-checks`` on the same
 build. The other four columns are those of the layouts of release 1.5, from
 its release run at commit c085d84 (Run 19: Release 1.5), which gave every
-figure of the earlier release runs again. In run 20 only ``pac_v2`` passes
-sign-off. The base's layout, built at commit 0d45796, where the route stage
+figure of the earlier release runs again. In run 20 ``pac_v2`` passes
+sign-off, and ``pac_lp`` passes at commit bae51b7 with SRAM tie cells of
+its own (its column keeps release 1.5's figures). The base's layout, built at commit 0d45796, where the route stage
 moves a buffer that misses its transition limit to the nearest corridor,
 fails the DRC deck at two mcon shapes (rule ct.1_b), so neither it nor the
 ECO built on it is signed off. The grade misses the transition limit of
-1.0 ns at six pins, the worst an SRAM address pin at 1.173 ns, and the
-low-power revision misses it at seven pins (1.108 ns) and breaks the
-antenna rule on one SRAM clock net. The spares and the metal change follow
+1.0 ns at six pins, the worst an SRAM address pin at 1.173 ns. The
+low-power revision's first layout of run 20 missed it at seven pins
+(1.108 ns) and broke the antenna rule on one SRAM clock net. The spares and the metal change follow
 in section 9.2. The grade's power is measured with ``clk`` at 8 ns.
 
 ==============================================  =========  =========  =========  =========  =========  =========
@@ -781,8 +787,9 @@ release 1.5, and those rows come from the release run of release 1.4 at
 commit 855fdba (Run 17: Release 1.4) unless the Run column names another
 run. That run gave every figure of the release run of release 1.3 again,
 but the simulators' run time, and the release run of release 1.5 gave them
-once more. In run 20 only ``pac_v2`` passes sign-off (section 9.1), so the
-six other revisions are given with the figures of release 1.5. Figures that
+once more. In run 20 only ``pac_v2`` and ``pac_lp`` pass sign-off (section
+9.1), so the six other revisions are given with the figures of release
+1.5. Figures that
 rest on the SRAM's typical-only view (power, drop, timing of paths at the
 SRAMs) are estimates. The verdicts of the release runs are given in
 sections 10.2 and 10.3, and those of run 20 in its record, section 3.
@@ -995,7 +1002,9 @@ ECO, the spares and the metal change, and 0.484 ns in the grade.
 ---------------------------------
 
 Each release is one commit, from which ``make release`` rebuilds and
-signs off the revisions listed below.
+signs off the revisions listed below. The layouts with the register
+port's reset fix (run 20) are not released, and only ``pac_v2`` and
+``pac_lp`` among them pass sign-off.
 
 =======  =======  =============================================================================
 Release  Commit   Revisions
@@ -1148,9 +1157,26 @@ sign-off runs take ``SIGNOFF_CORES`` jobs, 10 by default (for example
 12. Open items
 ==============
 
-Every revision of release 1.5 is signed off, and nothing
-stands in ``signoff/pending`` or ``tb/pending``. The points below remain
-open.
+Nothing stands in ``signoff/pending`` or ``tb/pending``. The points below
+remain open.
+
+- The register port's reset fix is laid out in every revision, but only
+  ``pac_v2`` and ``pac_lp`` pass sign-off on their new layouts (Run 20,
+  section 3). The
+  base fails DRC on two mcon shapes of rule ct.1_b. The grade fails its
+  transition limit at six SRAM port 1 inputs on shared tie nets (1.173 ns
+  against 1.0 ns); with version 2's SRAM tie cells, which ``pac_lp`` now
+  has, three of its tie nets broke the antenna rule by 3%. The ECO, the spares and the metal change were not signed
+  off, and the metal change's electrical group finds six pins over 1.0 ns
+  (up to 1.098 ns) on nets that the ECO's extraction reads under 0.68 ns.
+  The signed-off layouts of these five revisions are release 1.5's.
+- No ``make release`` was run with the fix, and the whole runs of
+  ``pac_v2`` and ``pac_lp`` wrote runs/signoff.csv with ``--record``, so
+  the record comparison did not run on them.
+- The base's route stage and the ECO move a buffer that misses behind a
+  net routed around the macro rows to the column gap or the west strip.
+  The cause, lane logic placed in two channels of the east macro column,
+  is not removed (Run 20, section 2).
 
 - Power, static drop and the timing of paths into and out of the SRAMs
   rest on the SRAM's typical-only view and are estimates.
@@ -1166,8 +1192,9 @@ open.
   the sign-off check falls in the new logic. Its draw has one survivor more
   than the base's, bit 10 of LINES.PROCESSED stuck at 0, which only 1,024
   processed lines could show (Run 13: Spare Cells, Metal Change and Release 1.2, section 3).
-- The metal change's router laid 3 nets with unchanged pins again, on
-  met1 to met4, which the frozen check allows.
+- On release 1.5's layout the metal change's router laid 3 nets with
+  unchanged pins again, and 127 on the current commit's, which the frozen
+  check allows.
 - The grade's routing margin is thinner than the base's. 9.5% of its
   gcells lie above what the router expects detailed routing to fill,
   against 5.5%, although neither global route ends with an overflowed edge
@@ -1200,14 +1227,16 @@ open.
   Specification, section 5.3. No test with allowed stimulus kills
   106, because the first clock edge under reset clears the flag that lost
   its reset (``make test-lp-mutant-tests``).
-- ``pac_v2`` keeps 27 test-pin cells that its closing rounds add to the
-  ``scan_en`` tree, because its repair after the tree reads the test nets
-  without their wires. Estimating them again removed most of the cells in
-  run 16's trials but raised the hold buffers at SRAM inputs from 201 to
-  about 430, and that rise was not traced (Run 18: Recovery of Version 2
-  Before Tape-Out, section 9).
-- Of its placer's repair, 713 cells more than the base's break no limit on
-  the final places, and their cause was not traced. The growth on nets of
+- On release 1.5's layout ``pac_v2`` kept 27 test-pin cells that its
+  closing rounds add to the ``scan_en`` tree, because its repair after the
+  tree reads the test nets without their wires. Estimating them again
+  removed most of the cells in run 16's trials but raised the hold buffers
+  at SRAM inputs from 201 to about 430, and that rise was not traced (Run
+  18: Recovery of Version 2 Before Tape-Out, section 9).
+- Of its placer's repair on release 1.5's layout, 713 cells more than the
+  base's broke no limit on the final places, and their cause was not
+  traced. Neither count was taken again on the layout of run 20. The
+  growth on nets of
   1.0 to 1.5 ns is the cost of the guard band's 1.0 ns limit (Hearst-PAC
   Design Plan, section 11.3).
 - Its closing rounds' extraction gives long met4 nets in the column gap
@@ -1243,10 +1272,13 @@ come from the release run of release 1.3 at commit 292f763 and its ``make
 lp-checks`` (Run 15: Release 1.3), which gave the figures of the
 revision's first sign-off at commit 7616d20 again (Run 14: Closure of the
 Low-Power Revision), and the release runs of releases 1.4 and 1.5 gave them
-once more. The revision's layout of run 20 at commit 735223b (Run 20:
-Register Port Reset Fix in Every Revision) is not signed off, because it
-breaks the antenna rule on one SRAM clock net and misses the transition
-limit of 1.0 ns at seven pins.
+once more. The revision's first layout of run 20 at commit 735223b (Run
+20: Register Port Reset Fix in Every Revision) broke the antenna rule on
+one SRAM clock net and missed the transition limit of 1.0 ns at seven
+pins. With SRAM tie cells of its own and version 2's closing threshold,
+its layout at commit bae51b7 passes sign-off with 88.60 mW of standard
+cells over the workload, setup +0.585 ns and hold +0.064 ns (run 20,
+section 3).
 
 ===============================  =========================  ============================================
 Item                             Base                       pac_lp

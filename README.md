@@ -16,88 +16,98 @@ sky130hd with ten 512x32 SRAMs. It is built in the revisions below.
 | `pac_eco_spares` | signoff/pac_eco_spares.toml | the ECO with spare cells, the next stepping's tape-out database |
 | `pac_metal_eco` | signoff/pac_metal_eco.toml | metal-only change on it, adds STATUS.REJECTED and ID version 0x02 |
 | `pac_125` | signoff/pac_125.toml | 125 MHz grade |
-| `pac_lp` | signoff/pac_lp.toml | low-power revision, 87.2 mW of standard cells |
+| `pac_lp` | signoff/pac_lp.toml | low-power revision, at most 95 mW of standard cells |
 | `pac_v2` | signoff/pac_v2.toml | the low-power design with STATUS.REJECTED, ID version 0x02 and spare cells, the next full-layer tape-out database |
 
 <img src="runs/pac_layout.png" alt="Routed layout of the base" width="230">
 
 ## Targets and measured figures
 
-Every figure comes from the release run of release 1.5 at commit c085d84
-(Run 19: Release 1.5) and from `make transition-survey` on its layouts.
-The whole-workload power of `pac_lp` and `pac_v2` is read from 0 to the
+The figures of the first six revisions come from the release run of
+release 1.5 at commit c085d84 (Run 19: Release 1.5) and from
+`make transition-survey` on its layouts, which predate the register port's
+reset fix. Those of `pac_v2` come from run 20 at commit 735223b (Run 20:
+Register Port Reset Fix in Every Revision), its sign-off run with
+`--record`, `make v2-checks` and `make transition-survey`. `pac_lp`
+also passes on its new layout at commit bae51b7 (88.6 mW of standard cells
+over the workload, setup +0.585 ns, hold +0.064 ns), but its column gives
+release 1.5's figures. The
+whole-workload power of `pac_lp` and `pac_v2` is read from 0 to the
 testbench's `idle_end_ns`, the window of its goal, where the base's
-standard cells take 112.45 mW (Run 14: Closure of the Low-Power
-Revision, section 3). Figures that rest on the SRAM's typical-only view
-(power, drop, timing of paths at the SRAMs) are estimates. All revisions
-but the base carry the next stepping's guard band of 0.06 ns hold
-uncertainty and 1.0 ns maximum transition, where the base has 0.04 ns and
-1.5 ns. A limit in parentheses holds for its own cell, and a dash marks a
-figure not reported for that revision. The figures of each revision in
-full are in the Hearst-PAC Integration Notes, section 9.
+standard cells take 112.45 mW (Run 14: Closure of the Low-Power Revision,
+section 3). Figures that rest on the SRAM's typical-only view (power,
+drop, timing of paths at the SRAMs) are estimates. All revisions but the
+base carry the next stepping's guard band of 0.06 ns hold uncertainty and
+1.0 ns maximum transition, where the base has 0.04 ns and 1.5 ns. A limit
+in parentheses holds for its own cell, and a dash marks a figure not
+reported for that revision. The figures of each revision in full are in
+the Hearst-PAC Integration Notes, section 9.
 
 | Target | Limit | pac | pac_eco | pac_eco_spares | pac_metal_eco | pac_125 | pac_lp | pac_v2 |
 |---|---|---|---|---|---|---|---|---|
-| Sign-off verdict, checks | SIGNOFF PASS | PASS, 30 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 |
-| Setup slack | >= 0 | +0.602 ns | +0.606 ns | +0.606 ns | +0.606 ns | +0.252 ns | +0.495 ns | +0.307 ns |
-| Hold slack, ff | >= 0 | +0.072 ns | +0.049 ns | +0.050 ns | +0.050 ns | +0.062 ns | +0.092 ns | +0.061 ns |
-| Worst transition, data / clock, ss | | 1.299 / 0.225 ns (1.5) | 0.949 / 0.251 ns (1.0) | 0.949 / 0.251 ns (1.0) | 0.949 / 0.251 ns (1.0) | 0.850 / 0.249 ns (1.0) | 0.848 / 0.230 ns (1.0) | 0.859 / 0.298 ns (1.0) |
-| Clock insertion / skew, ss | <= 4.5 / 0.6 ns | 3.910 / 0.435 ns | 4.063 / 0.447 ns | 4.064 / 0.444 ns | 4.064 / 0.444 ns | 3.807 / 0.342 ns | 3.904 / 0.391 ns | 3.854 / 0.493 ns |
+| Sign-off verdict, checks | SIGNOFF PASS | PASS, 30 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 30 |
+| Setup slack | >= 0 | +0.602 ns | +0.606 ns | +0.606 ns | +0.606 ns | +0.252 ns | +0.495 ns | +0.310 ns |
+| Hold slack, ff | >= 0 | +0.072 ns | +0.049 ns | +0.050 ns | +0.050 ns | +0.062 ns | +0.092 ns | +0.087 ns |
+| Worst transition, data / clock, ss | | 1.299 / 0.225 ns (1.5) | 0.949 / 0.251 ns (1.0) | 0.949 / 0.251 ns (1.0) | 0.949 / 0.251 ns (1.0) | 0.850 / 0.249 ns (1.0) | 0.848 / 0.230 ns (1.0) | 0.800 / 0.295 ns (1.0) |
+| Clock insertion / skew, ss | <= 4.5 / 0.6 ns | 3.910 / 0.435 ns | 4.063 / 0.447 ns | 4.064 / 0.444 ns | 4.064 / 0.444 ns | 3.807 / 0.342 ns | 3.904 / 0.391 ns | 3.742 / 0.411 ns |
 | Line interval / latency beyond 12,100/L | <= 1,475 / 375 cycles | 1,056 / 285 | - | - | - | 1,056 / 285 | 1,056 / 285 | 1,056 / 285 |
-| Hold-buffer area | < 2% | 0.395% | 0.395% | 0.392% | - | 0.369% | 0.809% | 0.269% |
-| Static drop per rail (estimate) | <= 3% | 0.28% (5.1 mV) | 0.28% (5.1 mV) | 0.28% | 0.28% | 0.34% (6.09 mV) | 0.29% (5.26 mV) | 0.24% (4.35 mV) |
-| Power, full load, tt (estimate) | | 177.0 mW | 177.0 mW | 177.0 mW | 177.04 mW | 223.4 mW | 148.2 mW | 146.3 mW |
-| Standard-cell power, busy, tt | | 120.9 mW | - | - | - | 152.8 mW | 91.8 mW | 89.5 mW |
-| Standard-cell power, whole workload, tt | <= 95 mW (pac_lp), 86.0 mW (pac_v2) | - | - | - | - | - | 87.2 mW | 85.3 mW |
-| Standard-cell area | <= 786,000 um2 (pac_v2) | - | - | - | - | - | - | 784,296 um2 |
-| Idle over busy, standard cells | <= 15% | 2.9% | - | - | - | 2.7% | 2.6% | 2.8% |
-| Utilization, routed | 55% +/- 1 | 54.4% | - | - | - | 55.3% | 54.2% | 54.3% |
+| Hold-buffer area | < 2% | 0.395% | 0.395% | 0.392% | - | 0.369% | 0.809% | 0.158% |
+| Static drop per rail (estimate) | <= 3% | 0.28% (5.1 mV) | 0.28% (5.1 mV) | 0.28% | 0.28% | 0.34% (6.09 mV) | 0.29% (5.26 mV) | 0.24% (4.40 mV) |
+| Power, full load, tt (estimate) | | 177.0 mW | 177.0 mW | 177.0 mW | 177.04 mW | 223.4 mW | 148.2 mW | 145.7 mW |
+| Standard-cell power, busy, tt | | 120.9 mW | - | - | - | 152.8 mW | 91.8 mW | 89.0 mW |
+| Standard-cell power, whole workload, tt | <= 95 mW (pac_lp), 86.0 mW (pac_v2) | - | - | - | - | - | 87.2 mW | 84.7 mW |
+| Standard-cell area | <= 786,000 um2 (pac_v2) | - | - | - | - | - | - | 782,922 um2 |
+| Idle over busy, standard cells | <= 15% | 2.9% | - | - | - | 2.7% | 2.6% | 2.6% |
+| Utilization, routed | 55% +/- 1 | 54.4% | - | - | - | 55.3% | 54.2% | 54.2% |
 | Die area | | 4.764 mm2 (4.72 to 4.81) | the base's | the base's | the base's | 4.780 mm2 (4.76 to 4.82) | 4.645 mm2 (4.59 to 4.65) | 4.627 mm2 (4.55 to 4.64) |
-| Cells as placed | ceiling 140,000 | 71,191 | - | - | - | 75,565 | 70,337 | 69,211 |
+| Cells as placed | ceiling 140,000 | 71,191 | - | - | - | 75,565 | 70,337 | 68,613 |
 | Cells changed against the base's 70,955 | <= 4% | - | 126 (0.178%) | 798 (1.125%) | 798 (1.125%) | - | - | - |
 
 ## Status
 
-All seven revisions pass sign-off and every project check in release 1.5,
-and nothing stands in signoff/pending or tb/pending. The open points are
-these:
+The RTL carries the register port's reset fix (Hearst-PAC Design Review,
+case 32), and the current commit lays it out in all seven revisions (Run
+20: Register Port Reset Fix in Every Revision). Only `pac_v2` and
+`pac_lp` pass sign-off on their new layouts, so the other five are signed
+off only in release 1.5, without the fix. Nothing stands in signoff/pending or
+tb/pending. The open points are these:
 
+- The base fails DRC on its new layout (two mcon shapes of rule ct.1_b).
+- The grade fails its 1.0 ns transition limit at six SRAM port 1 inputs
+  on shared tie nets (1.173 ns). With version 2's SRAM tie cells, which
+  the low-power revision now has, three of its tie nets broke the antenna
+  rule by 3%.
+- The ECO, the spares and the metal change were not signed off. The metal
+  change's electrical group finds six pins over 1.0 ns (up to 1.098 ns) on
+  nets of the ECO that its own extraction reads under 0.68 ns.
+- No `make release` was run with the fix.
 - Power, static drop and the timing of paths at the SRAMs are estimates.
 - Mutant 22 survives the sign-off mutant check, and `make mutant-proofs`
   fails on it, although the scheduler's own bench kills it.
 - The metal revision's mutant draw has one survivor more than the base's.
-- The metal change's router laid 3 nets with unchanged pins again, which
-  the frozen check allows.
-- The grade's routing margin is thinner than the base's, and its closing
-  rounds read some nets up to 15% faster than sign-off.
+- The base's route stage and the ECO move buffers that miss behind nets
+  routed around the macro rows. The cause, lane logic placed in two
+  channels of the east macro column, is not removed.
 - The lockstep run of the grade's patch checks misses a one-cycle lag of
   REJECTS, which only the module proof catches.
 - At five lanes the latency depends on the history since reset.
-- The low-power revision routes at 54.2%, 0.8 point from its lower bound.
-  Its top level has no module proof, and mutants 21, 95 and 106 survive
-  its locked testbench. Its own tests kill 21, and proofs show 95
-  equivalent and 106 equivalent under resets of the specified length.
-- `pac_v2` keeps 27 test-pin cells from its closing rounds, because the
-  rise of hold buffers at SRAM inputs that their fix brought was not
-  traced, and 713 cells of its placer's repair have no traced cause.
-- Its closing rounds' extraction gives long nets in the column gap about
-  30% less capacitance than sign-off's (0.859 ns read where sign-off's
-  worst is 0.973 ns), and their setup margin rests on an allowance measured
-  on the trials.
+- The low-power revision's top level has no module proof, and mutants 21,
+  95 and 106 survive its locked testbench. Its own tests kill 21, and
+  proofs show 95 equivalent and 106 equivalent under resets of the
+  specified length.
+- On release 1.5's layout `pac_v2` kept 27 test-pin cells from its closing
+  rounds and 713 untraced cells of its placer's repair. Neither was
+  counted again on the layout of run 20.
 
 The Hearst-PAC Integration Notes, section 12, give each point in full.
 
 ## Release
 
-Release 1.5 is commit c085d84. It holds the seven revisions, with
-`pac_eco_spares` as the next stepping's tape-out database and `pac_v2`,
-recovered for power and area, as the next full-layer tape-out database,
-and `make release` passed on it from a clean clone with the hand-off views
-of all seven. The six other revisions build byte-identical to release 1.4.
-Release 1.4's `pac_v2` is built from commit 855fdba. The run is recorded in
-Run 19: Release 1.5, the recovery in Run 18: Recovery of Version 2 Before
-Tape-Out (both in runs/), and the earlier releases in the Integration
-Notes, section 10.
+Release 1.5 is commit c085d84, and `make release` passed on it from a
+clean clone with the hand-off views of all seven revisions. Its layouts
+predate the register port's reset fix. The current commit's layouts are
+recorded in Run 20, and the earlier releases in the Integration Notes,
+section 10.
 
 ## Building and testing
 
@@ -122,4 +132,5 @@ section 11.
 | `make views` | the hand-off views of all seven, written and read back |
 | `make signoff` | all seven rebuilt, their whole sign-off runs and project checks |
 | `make release` | the same with the release bars |
+| `make regport-reset-bench` | the register port's bench of `rst_n` at each handshake edge |
 | `.ci/run` | continuous integration, every revision through routing |
