@@ -121,7 +121,10 @@ project's build folder. No whole run of the ECO, the spares or the metal change 
 made. Sign-off's electrical and slack groups were run alone on the metal
 change as commit 645a65e builds it, in the project's build folder, and the
 ECO and the spares were not judged themselves. Excerpts are in
-runs/signoff/run20_*_excerpt.txt.
+runs/signoff/run20_*_excerpt.txt. CI on a clean clone of commit bae51b7
+passed 98 of 98 steps in 51 minutes beside other runs, and its final DEFs
+of the base, the grade, the low-power revision and version 2 are SHA-256
+identical to those that the whole runs read.
 
 ============================  ========  =============  ===================================================
 Revision                      Commit    Verdict        What failed
