@@ -189,7 +189,8 @@ The project's checks passed on every revision's build: the floorplan,
 layout, four-state, equivalence, gate-rule and register port checks of
 the base, the ECO's, the spares' and the metal change's checks at commit
 0d45796 (the metal change before its spare buffer),
-``make lp-checks``, ``make grade-checks`` and ``make v2-checks``. The views
+``make lp-checks`` (again at commit bae51b7), ``make grade-checks`` and
+``make v2-checks``. The views
 of the base, the ECO, the spares and the metal change were written and
 read back at commit 0d45796. Those of the other three stopped on a full
 disk and were not run again.
@@ -204,8 +205,8 @@ disk and were not run again.
   which predate it.
 - The grade's SRAM port 1 inputs hang on shared tie nets. With version
   2's tie cells three of its new tie nets break the antenna rule by 3%.
-- The project's checks of ``pac_lp`` at commit bae51b7 are those of CI
-  and of ``make lp-checks`` (section 3).
+- ``make lp-checks`` passed on ``pac_lp``'s layout at commit bae51b7, but
+  its views were not written again.
 - The base's DRC fault was not traced to its net.
 - The ECO's extraction reads some long nets more than 38% lighter than
   sign-off's, for a cause not found.
